@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram_256x128.sv : behavioural model of the single-port macro
+// ============================================================================
+
+// The kit's model ORs each write into the old word. This one replaces it, and
+// holds the last read word while the macro is not enabled.
+module fakeram_256x128 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

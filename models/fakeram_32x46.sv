@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram_32x46.sv : behavioural model of the single-port macro
+// ============================================================================
+
+// The kit's model ORs each write into the old word. This one replaces it, and
+// holds the last read word while the macro is not enabled.
+module fakeram_32x46 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [4:0]  addr_in,
+  input  logic [45:0] wd_in,
+  output logic [45:0] rd_out
+);
+
+  logic [45:0] mem [0:31];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+// ============================================================================
+// hoolock_state_ram.sv : one path's state bank, 128x64 two-port macro
+// ============================================================================
+
+module hoolock_state_ram (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data
+);
+
+  // Whole words are written, so the mask is all ones.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
