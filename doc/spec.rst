@@ -186,8 +186,10 @@ Accepted descriptors and feedback events enter one input queue and are
 processed in the order in which they were accepted. A descriptor and a feedback
 event accepted on the same edge enter in the order feedback first. Each
 operation sees the effect of every operation that entered before it, and of
-none after it. The reference model processes the operations one at a time in
-that order and gives the exact outcome of each.
+none after it, with one exception: a selection that enters the pipeline in the
+cycle right after an operation on the same row picks with that operation's old
+weights (section 3.6). The reference model processes the operations one at a
+time in that order and gives the exact outcome of each.
 
 Probe visits and catalog writes enter the pipeline in slots that the input
 queue leaves idle (section 3.8 and 3.9). Their place in that order is decided by
@@ -277,8 +279,16 @@ applied whether or not a probe is outstanding.
 
 A selection sees the in-flight and window change of the operation immediately
 ahead of it, in both directions, and every change of every earlier operation.
-This follows from section 3.3. The pipeline stages that provide it are given in
-section 6.
+The weight change of the operation immediately ahead is the exception. A
+selection that enters the pipeline in the cycle right after an operation on
+the same row makes its pick with the weights that the row had before that
+operation, and writes the chosen path's word with that operation's change in
+place. A selection that enters two or more cycles later sees the new weight.
+Whether two operations enter in consecutive cycles depends on the fill holds,
+output credits and idle slots between them, so at the ports either pick can be
+seen when an operation that changed a weight of the row is followed at once by
+a selection to the same row. The pipeline stages that provide the bypass are
+given in section 6.
 
 3.7 Catalog
 -----------
@@ -287,7 +297,10 @@ The catalog holds 256 containers. Its content is undefined after power-up and
 is not changed by any reset, so software must write every entry that a path can
 reach before traffic starts. A catalog write is assembled in the ring registers
 (section 4) and carried into the core, where it takes the next idle slot, or
-stops the input queue for one cycle after 64 cycles of waiting. A selection that
+stops the input queue for one cycle after it has waited 64 cycles. The order
+in which operations enter is a forced catalog write, then the input queue, then
+a catalog write in an idle slot, then the scanner. A catalog write is taken
+whenever the core is out of reset, including during the table clear. A selection that
 reads the same entry sees the old or the new container, and which one is free,
 until the STATUS register shows the write complete. Every selection accepted
 after that sees the new container.
@@ -297,8 +310,8 @@ after that sees the new container.
 
 The scanner visits the 1,024 (row, path) pairs in order, path fastest,
 row = pair / 8, path = pair mod 8, starting from pair 0 after a core reset.
-A visit becomes due PROBE_GAP core cycles after the previous visit (or after the
-core starts, section 5). A due visit enters in the first cycle in which no
+A visit becomes due PROBE_GAP core cycles after the previous visit, or after
+the core starts running (section 4.3). A new PROBE_GAP acts at once. A due visit enters in the first cycle in which no
 operation from the input queue or catalog write enters and the output queue has
 a free credit. PROBE_GAP = 0 stops the scanner.
 
@@ -338,6 +351,9 @@ operation per cycle on average while both inputs are valid, the output is ready
 and the table hits. A fill costs one slot. The output queue holds 16 entries,
 and a descriptor or probe visit enters the pipeline only while an entry is free
 for it and for every operation ahead of it, so the pipeline never stalls.
+desc_ready and fb_ready are high in a cycle when the core is running and the
+input queue will hold at most two operations after the edge that starts the
+cycle.
 
 4. Register ring
 ================
@@ -515,8 +531,9 @@ C        read or write the catalog
 O        write the output queue
 =======  ======================================================================
 
-A fill writes the tag macros in the cycle after T, so the operation then in A
-waits one cycle and reads the tags again. The state banks' read-during-write
+A fill writes the tag macros on the edge that ends T, in place of the read of
+the operation then in A. That operation waits one cycle and reads the tags
+again, so a fill costs one slot. The state banks' read-during-write
 data is never used. S merges the word written by the operation three ahead, P
 the word of the operation two ahead, and U takes the word of the operation one
 ahead. P forms nine candidate picks: the pick on the merged row, and for each

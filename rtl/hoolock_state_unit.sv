@@ -1,0 +1,629 @@
+// ============================================================================
+// hoolock_state_unit.sv : path state banks, pick and update (R to U)
+// ============================================================================
+
+module hoolock_state_unit
+  import hoolock_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  input  logic [7:0]           cfg_def_weight,
+  input  logic [7:0]           cfg_def_window,
+  input  logic [15:0]          cfg_def_srtt,
+  input  logic [7:0]           cfg_max_weight,
+  input  logic [7:0]           cfg_max_window,
+
+  // result of T
+  input  logic                 in_valid,
+  input  logic [1:0]           in_type,
+  input  logic                 in_live,
+  input  logic                 in_alloc,
+  input  logic [ROW_BITS-1:0]  in_row,
+  input  logic [PATH_BITS-1:0] in_path,
+  input  logic [4:0]           in_group,
+  input  logic [19:0]          in_cookie,
+  input  logic [15:0]          in_value,
+  input  logic [7:0]           in_count,
+  input  logic [1:0]           in_fb_kind,
+
+  // operation entering C
+  output logic                 out_valid,
+  output logic                 out_catalog_write,
+  output logic [1:0]           out_kind,
+  output logic [9:0]           out_handle,
+  output logic [19:0]          out_cookie,
+  output logic [CAT_BITS-1:0]  out_cat_index,
+  output logic                 out_read,
+  output logic                 credit_release,
+
+  // counter events
+  output logic                 count_selection,
+  output logic                 count_no_path,
+  output logic                 count_excess,
+  output logic [7:0]           excess,
+  output logic                 count_probe_sent,
+  output logic                 count_probe_lost
+);
+
+  localparam logic [1:0] OP_DESC     = 2'd0;
+  localparam logic [1:0] OP_FEEDBACK = 2'd1;
+  localparam logic [1:0] OP_PROBE    = 2'd2;
+  localparam logic [1:0] OP_CATALOG  = 2'd3;
+
+  // Bits 63:57 are reserved and always written as zero, so the pipeline
+  // carries the low 57 bits of each word.
+  localparam int STATE_W   = W_PROBE_BIT + 1;
+  localparam int PRODUCT_W = 24;
+  localparam int BASE      = PATHS;
+
+  // ==========================================================================
+  // Last bank write
+  // ==========================================================================
+
+  // One record serves S, P and U: in each cycle it holds the write of the
+  // operation that is three ahead of S, two ahead of P and one ahead of U.
+  logic                 last_valid;
+  logic [ROW_BITS-1:0]  last_row;
+  logic                 last_fill;
+  logic [PATH_BITS-1:0] last_path;
+  logic [STATE_W-1:0]   last_word;
+  logic                 last_reweigh;
+  logic                 last_changed;
+  logic [STATE_W-1:0]   last_merge_word [PATHS];
+  logic [ROW_BITS-1:0]  u_row;
+
+  // A fill record keeps word 0 of the default row
+  for (genvar i = 0; i < PATHS; i++) begin : g_last_word
+    always_comb begin
+      last_merge_word[i] = last_word;
+      if (last_fill) begin
+        last_merge_word[i][W_CAT_LSB +: PATH_BITS]  = PATH_BITS'(i);
+        last_merge_word[i][W_INFLIGHT_LSB +: 8]     = last_path == PATH_BITS'(i) ? 8'd1 : 8'd0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // R: present the row
+  // ==========================================================================
+
+  logic                 r_clk;
+  logic                 r_valid;
+  logic [1:0]           r_type;
+  logic                 r_live;
+  logic                 r_alloc;
+  logic [ROW_BITS-1:0]  r_row;
+  logic [PATH_BITS-1:0] r_path;
+  logic [4:0]           r_group;
+  logic [19:0]          r_cookie;
+  logic [15:0]          r_value;
+  logic [7:0]           r_count;
+  logic [1:0]           r_fb_kind;
+  logic [7:0]           r_fill_weight;
+  logic [7:0]           r_fill_window;
+  logic [15:0]          r_fill_srtt;
+
+  hoolock_clock_gate u_r_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (r_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= in_valid;
+    end
+  end
+
+  // Defaults are sampled at the end of T
+  always_ff @(posedge r_clk) begin
+    r_type        <= in_type;
+    r_live        <= in_live;
+    r_alloc       <= in_alloc;
+    r_row         <= in_row;
+    r_path        <= in_path;
+    r_group       <= in_group;
+    r_cookie      <= in_cookie;
+    r_value       <= in_value;
+    r_count       <= in_count;
+    r_fb_kind     <= in_fb_kind;
+    r_fill_weight <= cfg_def_weight;
+    r_fill_window <= cfg_def_window;
+    r_fill_srtt   <= cfg_def_srtt;
+  end
+
+  // ==========================================================================
+  // State banks
+  // ==========================================================================
+
+  logic [WORD_W-1:0]  bank_data [PATHS];
+  logic [PATHS-1:0]   bank_write;
+  logic [STATE_W-1:0] bank_write_word [PATHS];
+
+  for (genvar i = 0; i < PATHS; i++) begin : g_bank
+    hoolock_state_ram u_bank (
+      .clk        (clk),
+      .read       (r_valid & r_live & ~r_alloc),
+      .read_addr  (r_row),
+      .read_data  (bank_data[i]),
+      .write      (bank_write[i]),
+      .write_addr (u_row),
+      .write_data ({{(WORD_W-STATE_W){1'b0}}, bank_write_word[i]})
+    );
+  end
+
+  // ==========================================================================
+  // S: merge, default row, products
+  // ==========================================================================
+
+  logic                 s_clk;
+  logic                 s_valid;
+  logic [1:0]           s_type;
+  logic                 s_live;
+  logic                 s_alloc;
+  logic [ROW_BITS-1:0]  s_row;
+  logic [PATH_BITS-1:0] s_path;
+  logic [4:0]           s_group;
+  logic [19:0]          s_cookie;
+  logic [15:0]          s_value;
+  logic [7:0]           s_count;
+  logic [1:0]           s_fb_kind;
+  logic [7:0]           s_fill_weight;
+  logic [7:0]           s_fill_window;
+  logic [15:0]          s_fill_srtt;
+
+  hoolock_clock_gate u_s_gate (
+    .clk       (clk),
+    .enable    (r_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_valid <= 1'b0;
+    end else begin
+      s_valid <= r_valid;
+    end
+  end
+
+  always_ff @(posedge s_clk) begin
+    s_type        <= r_type;
+    s_live        <= r_live;
+    s_alloc       <= r_alloc;
+    s_row         <= r_row;
+    s_path        <= r_path;
+    s_group       <= r_group;
+    s_cookie      <= r_cookie;
+    s_value       <= r_value;
+    s_count       <= r_count;
+    s_fb_kind     <= r_fb_kind;
+    s_fill_weight <= r_fill_weight;
+    s_fill_window <= r_fill_window;
+    s_fill_srtt   <= r_fill_srtt;
+  end
+
+  logic                 s_last_row;
+  logic [STATE_W-1:0]   s_word    [PATHS];
+  logic [PRODUCT_W-1:0] s_product [PATHS];
+  logic [PRODUCT_W-1:0] s_merge_product;
+  logic [7:0]           u_new_weight;
+
+  assign s_last_row = last_valid && last_row == s_row;
+
+  for (genvar i = 0; i < PATHS; i++) begin : g_s_word
+    logic [STATE_W-1:0] default_word;
+
+    assign default_word = {1'b0, s_group, PATH_BITS'(i), 8'd0, s_fill_srtt, s_fill_window, 8'd0, s_fill_weight};
+
+    always_comb begin
+      if (s_alloc) begin
+        s_word[i] = default_word;
+      end else if (s_last_row && (last_fill || last_path == PATH_BITS'(i))) begin
+        s_word[i] = last_merge_word[i];
+      end else begin
+        s_word[i] = bank_data[i][STATE_W-1:0];
+      end
+    end
+
+    assign s_product[i] = PRODUCT_W'(s_value) * PRODUCT_W'(s_word[i][W_WEIGHT_LSB +: 8]);
+  end
+
+  // The word that P merges has its weight from U in this cycle, so its
+  // product is formed here to keep the multiplier out of P.
+  assign s_merge_product = PRODUCT_W'(s_value) * PRODUCT_W'(u_new_weight);
+
+  // ==========================================================================
+  // P: merge the word written one cycle before, candidate picks
+  // ==========================================================================
+
+  logic                 p_clk;
+  logic                 p_row_clk;
+  logic                 p_valid;
+  logic [1:0]           p_type;
+  logic                 p_live;
+  logic                 p_alloc;
+  logic [ROW_BITS-1:0]  p_row;
+  logic [PATH_BITS-1:0] p_path;
+  logic [19:0]          p_cookie;
+  logic [15:0]          p_value;
+  logic [7:0]           p_count;
+  logic [1:0]           p_fb_kind;
+  logic [STATE_W-1:0]   p_word    [PATHS];
+  logic [PRODUCT_W-1:0] p_product [PATHS];
+  logic [PRODUCT_W-1:0] p_merge_product;
+
+  hoolock_clock_gate u_p_gate (
+    .clk       (clk),
+    .enable    (s_valid),
+    .scan_en   (scan_en),
+    .gated_clk (p_clk)
+  );
+
+  hoolock_clock_gate u_p_row_gate (
+    .clk       (clk),
+    .enable    (s_valid & s_live),
+    .scan_en   (scan_en),
+    .gated_clk (p_row_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= s_valid;
+    end
+  end
+
+  always_ff @(posedge p_clk) begin
+    p_type    <= s_type;
+    p_live    <= s_live;
+    p_alloc   <= s_alloc;
+    p_row     <= s_row;
+    p_path    <= s_path;
+    p_cookie  <= s_cookie;
+    p_value   <= s_value;
+    p_count   <= s_count;
+    p_fb_kind <= s_fb_kind;
+  end
+
+  always_ff @(posedge p_row_clk) begin
+    for (int i = 0; i < PATHS; i++) begin
+      p_word[i]    <= s_word[i];
+      p_product[i] <= s_product[i];
+    end
+    p_merge_product <= s_merge_product;
+  end
+
+  logic                          p_last_row;
+  logic [STATE_W-1:0]            p_merged [PATHS];
+  logic [PATHS-1:0]              eligible;
+  logic [PATHS*8-1:0]            pick_weight;
+  logic [PATHS*PRODUCT_W-1:0]    pick_product;
+  logic [PATHS:0]                candidate_valid;
+  logic [(PATHS+1)*PATH_BITS-1:0] candidate_path;
+
+  // An allocating operation keeps its default row
+  assign p_last_row = ~p_alloc && last_valid && last_row == p_row;
+
+  for (genvar i = 0; i < PATHS; i++) begin : g_p_word
+    logic merge;
+
+    assign merge       = p_last_row && (last_fill || last_path == PATH_BITS'(i));
+    assign p_merged[i] = merge ? last_merge_word[i] : p_word[i];
+    assign eligible[i] = p_merged[i][W_INFLIGHT_LSB +: 8] < p_merged[i][W_WINDOW_LSB +: 8];
+
+    assign pick_weight[i*8 +: 8]                = p_merged[i][W_WEIGHT_LSB +: 8];
+    assign pick_product[i*PRODUCT_W +: PRODUCT_W] = (merge && last_reweigh) ? p_merge_product : p_product[i];
+  end
+
+  hoolock_pick u_pick (
+    .eligible        (eligible),
+    .weight          (pick_weight),
+    .product         (pick_product),
+    .candidate_valid (candidate_valid),
+    .candidate_path  (candidate_path)
+  );
+
+  // ==========================================================================
+  // U: bypass, choose the pick, update and write
+  // ==========================================================================
+
+  logic                 u_clk;
+  logic                 u_row_clk;
+  logic                 u_valid;
+  logic [1:0]           u_type;
+  logic                 u_live;
+  logic                 u_alloc;
+  logic [PATH_BITS-1:0] u_path;
+  logic [19:0]          u_cookie;
+  logic [15:0]          u_sample;
+  logic [7:0]           u_count;
+  logic [1:0]           u_fb_kind;
+  logic [STATE_W-1:0]   u_word [PATHS];
+  logic [PATHS:0]       u_candidate_valid;
+  logic [PATH_BITS-1:0] u_candidate_path [PATHS+1];
+
+  hoolock_clock_gate u_u_gate (
+    .clk       (clk),
+    .enable    (p_valid),
+    .scan_en   (scan_en),
+    .gated_clk (u_clk)
+  );
+
+  hoolock_clock_gate u_u_row_gate (
+    .clk       (clk),
+    .enable    (p_valid & p_live),
+    .scan_en   (scan_en),
+    .gated_clk (u_row_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      u_valid <= 1'b0;
+    end else begin
+      u_valid <= p_valid;
+    end
+  end
+
+  always_ff @(posedge u_clk) begin
+    u_type    <= p_type;
+    u_live    <= p_live;
+    u_alloc   <= p_alloc;
+    u_row     <= p_row;
+    u_path    <= p_path;
+    u_cookie  <= p_cookie;
+    u_sample  <= p_value;
+    u_count   <= p_count;
+    u_fb_kind <= p_fb_kind;
+  end
+
+  always_ff @(posedge u_row_clk) begin
+    for (int i = 0; i < PATHS; i++) begin
+      u_word[i] <= p_merged[i];
+    end
+    for (int k = 0; k <= PATHS; k++) begin
+      u_candidate_path[k] <= candidate_path[k*PATH_BITS +: PATH_BITS];
+    end
+    u_candidate_valid <= candidate_valid;
+  end
+
+  logic is_desc;
+  logic is_feedback;
+  logic is_probe;
+  logic is_catalog;
+  logic same_row;
+
+  assign is_desc     = u_valid && u_type == OP_DESC;
+  assign is_feedback = u_valid && u_type == OP_FEEDBACK;
+  assign is_probe    = u_valid && u_type == OP_PROBE;
+  assign is_catalog  = u_valid && u_type == OP_CATALOG;
+
+  // The operation behind a fill is at least two cycles behind it, so the
+  // record here is never a fill of the same row.
+  assign same_row = ~u_alloc && last_valid && last_row == u_row;
+
+  // Word updates that do not wait for the pick
+  logic [STATE_W-1:0] old_word  [PATHS];
+  logic [STATE_W-1:0] inc_word  [PATHS];
+  logic [STATE_W-1:0] fill_word [PATHS];
+  logic [PATHS-1:0]   becomes_full;
+
+  for (genvar i = 0; i < PATHS; i++) begin : g_u_word
+    logic [7:0] inflight;
+
+    assign old_word[i] = (same_row && last_path == PATH_BITS'(i)) ? last_word : u_word[i];
+    assign inflight    = old_word[i][W_INFLIGHT_LSB +: 8];
+
+    always_comb begin
+      inc_word[i] = old_word[i];
+      inc_word[i][W_INFLIGHT_LSB +: 8] = inflight + 8'd1;
+    end
+
+    assign becomes_full[i] = inflight + 8'd1 == old_word[i][W_WINDOW_LSB +: 8];
+  end
+
+  // Pick, with the candidate of the path that the operation ahead changed
+  logic                 pick_valid;
+  logic [PATH_BITS-1:0] pick;
+  logic                 use_changed;
+
+  assign use_changed = same_row & last_changed;
+  assign pick_valid  = use_changed ? u_candidate_valid[{1'b0, last_path}] : u_candidate_valid[BASE];
+  assign pick        = use_changed ? u_candidate_path[{1'b0, last_path}] : u_candidate_path[BASE];
+
+  for (genvar i = 0; i < PATHS; i++) begin : g_fill_word
+    always_comb begin
+      fill_word[i] = u_word[i];
+      fill_word[i][W_INFLIGHT_LSB +: 8] = pick == PATH_BITS'(i) ? 8'd1 : 8'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Feedback and probe update
+  // ==========================================================================
+
+  logic [STATE_W-1:0] target_word;
+  logic [STATE_W-1:0] feedback_word;
+  logic [STATE_W-1:0] probe_word;
+  logic [7:0]         excess_count;
+  logic               changes_eligibility;
+
+  assign target_word = old_word[u_path];
+
+  always_comb begin
+    logic [7:0]  weight;
+    logic [7:0]  inflight;
+    logic [7:0]  window;
+    logic [15:0] srtt;
+    logic [7:0]  ecn;
+    logic [7:0]  inflight_left;
+    logic [15:0] srtt_average;
+    logic [7:0]  ecn_decayed;
+    logic [8:0]  ecn_marked;
+
+    weight   = target_word[W_WEIGHT_LSB +: 8];
+    inflight = target_word[W_INFLIGHT_LSB +: 8];
+    window   = target_word[W_WINDOW_LSB +: 8];
+    srtt     = target_word[W_SRTT_LSB +: 16];
+    ecn      = target_word[W_ECN_LSB +: 8];
+
+    // Decrements saturate at zero and the rest is counted
+    if (u_count > inflight) begin
+      inflight_left = 8'd0;
+      excess_count  = u_count - inflight;
+    end else begin
+      inflight_left = inflight - u_count;
+      excess_count  = 8'd0;
+    end
+
+    srtt_average = srtt - (srtt >> 3) + (u_sample >> 3);
+    ecn_decayed  = ecn - (ecn >> 4);
+    ecn_marked   = {1'b0, ecn_decayed} + 9'd16;
+
+    feedback_word = target_word;
+
+    case (u_fb_kind)
+      FB_ACK: begin
+        feedback_word[W_INFLIGHT_LSB +: 8] = inflight_left;
+        feedback_word[W_SRTT_LSB +: 16]    = srtt_average;
+        feedback_word[W_ECN_LSB +: 8]      = ecn_decayed;
+        if (weight < cfg_max_weight) begin
+          feedback_word[W_WEIGHT_LSB +: 8] = weight + 8'd1;
+        end
+        if (window < cfg_max_window) begin
+          feedback_word[W_WINDOW_LSB +: 8] = window + 8'd1;
+        end
+      end
+
+      FB_ECN: begin
+        feedback_word[W_INFLIGHT_LSB +: 8] = inflight_left;
+        feedback_word[W_ECN_LSB +: 8]      = ecn_marked[8] ? 8'hFF : ecn_marked[7:0];
+        feedback_word[W_WEIGHT_LSB +: 8]   = weight - (weight >> 2);
+        feedback_word[W_WINDOW_LSB +: 8]   = window - (window >> 2);
+      end
+
+      FB_PROBE: begin
+        feedback_word[W_SRTT_LSB +: 16] = srtt_average;
+        feedback_word[W_PROBE_BIT]      = 1'b0;
+        excess_count                    = 8'd0;
+      end
+
+      default: begin
+        feedback_word[W_INFLIGHT_LSB +: 8] = inflight_left;
+        feedback_word[W_WEIGHT_LSB +: 8]   = weight > 8'd1 ? weight >> 1 : 8'd1;
+        feedback_word[W_WINDOW_LSB +: 8]   = window > 8'd1 ? window >> 1 : 8'd1;
+      end
+    endcase
+
+    changes_eligibility = (inflight < window) !=
+                          (feedback_word[W_INFLIGHT_LSB +: 8] < feedback_word[W_WINDOW_LSB +: 8]);
+  end
+
+  // A visit sets a missing probe, or clears one that a full walk left
+  always_comb begin
+    probe_word = target_word;
+    probe_word[W_PROBE_BIT] = ~target_word[W_PROBE_BIT];
+  end
+
+  assign u_new_weight = u_alloc ? u_word[0][W_WEIGHT_LSB +: 8] : feedback_word[W_WEIGHT_LSB +: 8];
+
+  // ==========================================================================
+  // Bank write
+  // ==========================================================================
+
+  logic                 write_any;
+  logic [PATH_BITS-1:0] write_path;
+  logic [STATE_W-1:0]   single_word;
+
+  assign write_any  = u_live && (is_feedback || is_probe || (is_desc && pick_valid));
+  assign write_path = is_desc ? pick : u_path;
+
+  always_comb begin
+    if (is_desc) begin
+      single_word = inc_word[pick];
+    end else if (is_feedback) begin
+      single_word = feedback_word;
+    end else begin
+      single_word = probe_word;
+    end
+  end
+
+  for (genvar i = 0; i < PATHS; i++) begin : g_write
+    assign bank_write[i]      = write_any && (u_alloc || write_path == PATH_BITS'(i));
+    assign bank_write_word[i] = u_alloc ? fill_word[i] : single_word;
+  end
+
+  logic last_clk;
+
+  hoolock_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (write_any),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= write_any;
+    end
+  end
+
+  always_ff @(posedge last_clk) begin
+    last_row     <= u_row;
+    last_fill    <= u_alloc;
+    last_path    <= write_path;
+    last_word    <= u_alloc ? u_word[0] : single_word;
+    last_reweigh <= u_alloc | is_feedback;
+    last_changed <= ~u_alloc & (is_desc ? becomes_full[pick] : is_feedback & changes_eligibility);
+  end
+
+  // ==========================================================================
+  // Result
+  // ==========================================================================
+
+  logic probe_emit;
+
+  assign probe_emit = u_live & ~target_word[W_PROBE_BIT];
+
+  always_comb begin
+    out_kind      = SEL_PROBE;
+    out_handle    = {u_row, u_path};
+    out_cat_index = u_word[u_path][W_CAT_LSB +: CAT_BITS];
+    out_read      = probe_emit;
+    if (is_desc) begin
+      out_cat_index = u_word[pick][W_CAT_LSB +: CAT_BITS];
+      out_read      = u_live & pick_valid;
+      if (!u_live) begin
+        out_kind   = SEL_NOENTRY;
+        out_handle = '0;
+      end else if (pick_valid) begin
+        out_kind   = SEL_PATH;
+        out_handle = {u_row, pick};
+      end else begin
+        out_kind   = SEL_NOPATH;
+        out_handle = {u_row, {PATH_BITS{1'b0}}};
+      end
+    end
+  end
+
+  assign out_valid         = is_desc | (is_probe & probe_emit) | is_catalog;
+  assign out_catalog_write = u_type == OP_CATALOG;
+  assign out_cookie        = u_cookie;
+  assign credit_release    = is_probe & ~probe_emit;
+
+  assign count_selection  = is_desc & u_live & pick_valid;
+  assign count_no_path    = is_desc & u_live & ~pick_valid;
+  assign count_excess     = is_feedback & u_live & excess_count != 8'd0;
+  assign excess           = excess_count;
+  assign count_probe_sent = is_probe & probe_emit;
+  assign count_probe_lost = is_probe & u_live & target_word[W_PROBE_BIT];
+
+endmodule
