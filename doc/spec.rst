@@ -427,8 +427,15 @@ Address    Name             Access  Reset        Function
            (to 16'h0048)                         as of the last snapshot
 =========  ===============  ======  ===========  ==============================
 
-SNAPSHOT reads as zero. A write to SNAPSHOT or CAT_INDEX returns NOT_READY, and
-has no effect, while the core is not running or while its own transfer is busy.
+SNAPSHOT reads as zero. A read takes the 32-bit value as byte 4 passes, never
+returns NOT_READY, and returns zero with BAD_ADDR for an unknown address. Only
+the low bits of each field are stored, and unused bits of a write are ignored,
+so a write of 16'h0100 to DEF_WEIGHT stores 1. CAT_INDEX reads back the last
+index whose write was started. A write to SNAPSHOT or CAT_INDEX returns
+NOT_READY, and has no effect, while the core is not running or while its own
+transfer is busy. STATUS bits 1 and 2 are set from the accepted write until the
+ring has seen the acknowledge fall, and for one ring cycle after a ring reset.
+Bit 3 is set while a copy is pending or in its handshake.
 A write to DEF_* , MAX_* or PROBE_GAP is always done and starts a configuration
 copy (section 4.4).
 
@@ -465,9 +472,22 @@ snapshot        ring        counters, core to ring      core loads the held
 ==============  ==========  =========================  =========================
 
 The ring starts a configuration copy after every configuration write and once
-after its own reset ends. A write during a copy is carried by one more copy
-after it. The core requests a copy as it leaves reset, so it never runs on a
-configuration that the ring does not hold.
+after its own reset ends. A write during a copy, or on the edge where a copy
+starts, is carried by one more copy after it. The core requests a copy as it
+leaves reset by a level (out of reset and no copy loaded) that crosses to the
+ring through its own synchroniser, so it never runs on a configuration that
+the ring does not hold. One extra copy can follow, which changes nothing. The
+core's configuration registers reset to the defaults of section 4.2 but are not
+used before the first copy arrives. A sender leaving reset waits one cycle
+before it requests, because its acknowledge synchroniser reads zero in that
+cycle.
+
+The core reads the held catalog entry when the write reaches stage C, up to
+about 71 core cycles after it took the request. A ring reset withdraws the
+request, and an acknowledge for a withdrawn request is not raised. The held
+entry can be loaded again only after the reset (at least 64 ns) and a further
+CAT_INDEX frame (36 ns), which together outlast that window, so the entry the
+core writes is always the one it took.
 
 5. Clocks and resets
 ====================
@@ -488,7 +508,8 @@ asserted. The minimum assertion of each reset is given below.
 ===========  =====================  ==========================================
 Reset        Minimum low time       What it covers
 ===========  =====================  ==========================================
-core_rst_n   16 core_clk cycles     two synchroniser stages, the eight-stage
+core_rst_n   16 core_clk cycles,    two synchroniser stages, the eight-stage
+             and 4 ring_clk cycles
                                     pipeline and the core side of every
                                     handshake
 ring_rst_n   16 ring_clk cycles     two synchroniser stages, the ring node's
@@ -542,3 +563,35 @@ path of its row changed eligibility, and U selects the matching candidate when
 the rows are equal. At most one path changes per operation, because the
 operation behind a fill is at least two cycles behind it. An allocating
 operation uses the default row and ignores every merge and the U bypass.
+
+7. Model checking
+=================
+
+Two Murphi models, run by ``make model``, were checked before the pipeline RTL
+was written. Their findings are part of this specification.
+
+The pipeline model holds the tag table, pLRU bits and state banks at two sets,
+two ways, two paths and 2-bit counts, with stages A to U cycle by cycle and only
+the stalls and bypasses of section 6. It checks that every operation's outcome
+and the state after it equal a sequential reference, and that the pipeline
+drains. It found that the S merge is needed because a bank's read during a write
+returns the old word, and it fails when the U bypass, the S merge, the default
+row of a fill or the one-cycle fill hold is removed. Each run stops after four
+operations, because five took over five minutes. Weight, srtt and ecn_frac are
+not modelled, so the pick uses eligibility and a one-bit draw, and the rule of
+section 3.6 on the weight of the operation ahead is not checked there. The
+model prefers no invalid way as a victim, decrements by one only, and leaves out
+key_check aliasing, probes and the scanner, arbitration, catalog writes, table
+clears, output credits and stages C and O.
+
+The handshake model holds the three transfers of section 4.4 with both resets
+at any time, abstract clocks with at least two core edges per ring edge, and
+one-bit data. A message that a state does not expect is an error. It checks
+that data is never taken while it may change, that the core's configuration
+becomes the ring's, that an accepted catalog write is performed, and that every
+handshake returns to idle. It found that each reset must last at least four
+ring cycles, because with three a stale acknowledge from before a core reset
+can be taken as the acknowledge of the next copy. It also found that a catalog
+write taken just before a ring reset must not be acknowledged after it, which
+section 4.4 states. Ring frames and metastability are abstracted.
+

@@ -1,0 +1,738 @@
+#!/usr/bin/env python3
+# =============================================================================
+# hoolock_ref.py : reference model of the path selector
+# =============================================================================
+
+import argparse
+import os
+import sys
+
+# -----------------------------------------------------------------------------
+# Sizes and codes
+# -----------------------------------------------------------------------------
+
+PATHS = 8
+WAYS = 4
+SETS = 32
+ROWS = SETS * WAYS
+PAIRS = ROWS * PATHS
+CATALOG = 256
+COUNTERS = 9
+
+SEL_PATH, SEL_NOPATH, SEL_PROBE, SEL_NOENTRY = 0, 1, 2, 3
+FB_ACK, FB_ECN, FB_PROBE, FB_LOSS = 0, 1, 2, 3
+
+(SELECTIONS, NO_PATH, MISSES, FILLS, FB_APPLIED, FB_DROPPED,
+ INFLIGHT_EXCESS, PROBES_SENT, PROBES_LOST) = range(COUNTERS)
+
+LFSR_RESET = 0xACE1
+
+REG_ID = 0x0000
+REG_STATUS = 0x0001
+REG_DEF_WEIGHT = 0x0010
+REG_DEF_WINDOW = 0x0011
+REG_DEF_SRTT = 0x0012
+REG_MAX_WEIGHT = 0x0013
+REG_MAX_WINDOW = 0x0014
+REG_PROBE_GAP = 0x0015
+
+
+def mask(bits):
+    return (1 << bits) - 1
+
+
+def lfsr_next(value):
+    feedback = ((value >> 15) ^ (value >> 13) ^ (value >> 12) ^ (value >> 10)) & 1
+    return ((value << 1) & 0xFFFF) | feedback
+
+
+# -----------------------------------------------------------------------------
+# Field packing
+# -----------------------------------------------------------------------------
+
+def make_desc(key, group=0, cookie=0, entropy=0, no_alloc=0, reserved=0):
+    return ((key & mask(50)) | (group & 31) << 50 | (cookie & mask(20)) << 55
+            | (entropy & 0xFFFF) << 75 | (no_alloc & 1) << 91 | (reserved & 15) << 92)
+
+
+def make_fb(kind, handle, key_check, count=0, value=0):
+    return ((kind & 3) | (handle & 1023) << 2 | (key_check & mask(24)) << 12
+            | (count & 255) << 36 | (value & mask(20)) << 44)
+
+
+def make_sel(kind, handle=0, cookie=0, container=0):
+    return (container & mask(128)) | (cookie & mask(20)) << 128 | (handle & 1023) << 148 | (kind & 3) << 158
+
+
+def sel_fields(sel):
+    return {"kind": sel >> 158 & 3, "handle": sel >> 148 & 1023,
+            "cookie": sel >> 128 & mask(20), "container": sel & mask(128)}
+
+
+class Word:
+    __slots__ = ("weight", "inflight", "window", "srtt", "ecn", "catalog", "probe")
+
+    def __init__(self, weight, window, srtt, catalog):
+        self.weight = weight
+        self.inflight = 0
+        self.window = window
+        self.srtt = srtt
+        self.ecn = 0
+        self.catalog = catalog
+        self.probe = 0
+
+    def pack(self):
+        return (self.weight | self.inflight << 8 | self.window << 16 | self.srtt << 24
+                | self.ecn << 40 | self.catalog << 48 | self.probe << 56)
+
+
+# -----------------------------------------------------------------------------
+# Pick rule
+# -----------------------------------------------------------------------------
+
+def pick(words, draw):
+    eligible = [i for i, word in enumerate(words) if word.inflight < word.window]
+    total = sum(words[i].weight for i in eligible)
+    prefix = 0
+    for i in eligible:
+        prefix += words[i].weight
+        if 65536 * prefix > draw * total:
+            return i
+    return None
+
+
+# -----------------------------------------------------------------------------
+# Selector model
+# -----------------------------------------------------------------------------
+
+class Selector:
+    """Processes operations one at a time in acceptance order."""
+
+    def __init__(self):
+        self.catalog = [None] * CATALOG
+        self.registers = {}
+        self.ring_reset()
+        self.core_reset()
+
+    def ring_reset(self):
+        self.registers = {REG_DEF_WEIGHT: 16, REG_DEF_WINDOW: 8, REG_DEF_SRTT: 0,
+                          REG_MAX_WEIGHT: 64, REG_MAX_WINDOW: 32, REG_PROBE_GAP: 256}
+
+    def core_reset(self):
+        self.valid = [False] * ROWS
+        self.tag = [0] * ROWS
+        self.words = [[Word(1, 1, 0, 0) for _ in range(PATHS)] for _ in range(ROWS)]
+        self.plru = [0] * SETS
+        self.lfsr = LFSR_RESET
+        self.counters = [0] * COUNTERS
+        self.scan = 0
+
+    # Configuration, as copied into the core
+    def ring_write(self, address, value):
+        if address in (REG_DEF_WEIGHT, REG_DEF_WINDOW, REG_MAX_WEIGHT, REG_MAX_WINDOW):
+            self.registers[address] = (value & 0xFF) or 1
+        elif address in (REG_DEF_SRTT, REG_PROBE_GAP):
+            self.registers[address] = value & 0xFFFF
+        else:
+            raise ValueError("not a configuration register: %04x" % address)
+
+    def count(self, number, amount=1):
+        self.counters[number] = (self.counters[number] + amount) & mask(32)
+
+    def container(self, index):
+        if self.catalog[index] is None:
+            raise ValueError("catalog entry %d read before it was written" % index)
+        return self.catalog[index]
+
+    # pLRU
+    def victim(self, set_index):
+        bits = self.plru[set_index]
+        if not bits & 1:
+            return (bits >> 1) & 1
+        return 2 + ((bits >> 2) & 1)
+
+    def touch(self, set_index, way):
+        bits = self.plru[set_index]
+        if way < 2:
+            bits = (bits | 1) & ~2
+            if way == 0:
+                bits |= 2
+        else:
+            bits = (bits & ~1) & ~4
+            if way == 2:
+                bits |= 4
+        self.plru[set_index] = bits
+
+    # Selection
+    def descriptor(self, desc):
+        key = desc & mask(50)
+        group = desc >> 50 & 31
+        cookie = desc >> 55 & mask(20)
+        entropy = desc >> 75 & 0xFFFF
+        no_alloc = desc >> 91 & 1
+        set_index = key & 31
+        tag = key >> 5
+
+        draw = self.lfsr ^ entropy
+        self.lfsr = lfsr_next(self.lfsr)
+
+        way = None
+        for candidate in range(WAYS):
+            row = 4 * set_index + candidate
+            if self.valid[row] and self.tag[row] == tag:
+                way = candidate
+        if way is None:
+            self.count(MISSES)
+            if no_alloc:
+                return make_sel(SEL_NOENTRY, 0, cookie, 0)
+            invalid = [w for w in range(WAYS) if not self.valid[4 * set_index + w]]
+            way = invalid[0] if invalid else self.victim(set_index)
+            row = 4 * set_index + way
+            self.valid[row] = True
+            self.tag[row] = tag
+            regs = self.registers
+            self.words[row] = [Word(regs[REG_DEF_WEIGHT], regs[REG_DEF_WINDOW], regs[REG_DEF_SRTT],
+                                    8 * group + path) for path in range(PATHS)]
+            self.count(FILLS)
+        row = 4 * set_index + way
+        self.touch(set_index, way)
+
+        path = pick(self.words[row], draw)
+        if path is None:
+            self.count(NO_PATH)
+            return make_sel(SEL_NOPATH, row << 3, cookie, 0)
+        word = self.words[row][path]
+        word.inflight += 1
+        self.count(SELECTIONS)
+        return make_sel(SEL_PATH, row << 3 | path, cookie, self.container(word.catalog))
+
+    # Feedback
+    def feedback(self, fb):
+        kind = fb & 3
+        handle = fb >> 2 & 1023
+        key_check = fb >> 12 & mask(24)
+        count = fb >> 36 & 255
+        sample = fb >> 44 & 0xFFFF
+        row = handle >> 3
+        word = self.words[row][handle & 7]
+        width = 20 if kind == FB_PROBE else 24
+        if not self.valid[row] or (key_check ^ self.tag[row]) & mask(width):
+            self.count(FB_DROPPED)
+            return
+        self.count(FB_APPLIED)
+        regs = self.registers
+
+        if kind != FB_PROBE:
+            if count > word.inflight:
+                self.count(INFLIGHT_EXCESS, count - word.inflight)
+            word.inflight = max(0, word.inflight - count)
+        if kind in (FB_ACK, FB_PROBE):
+            word.srtt = word.srtt - word.srtt // 8 + sample // 8
+        if kind == FB_ACK:
+            word.ecn = word.ecn - word.ecn // 16
+            if word.weight < regs[REG_MAX_WEIGHT]:
+                word.weight += 1
+            if word.window < regs[REG_MAX_WINDOW]:
+                word.window += 1
+        elif kind == FB_ECN:
+            word.ecn = min(255, word.ecn - word.ecn // 16 + 16)
+            word.weight = word.weight - word.weight // 4
+            word.window = word.window - word.window // 4
+        elif kind == FB_PROBE:
+            word.probe = 0
+        else:
+            word.weight = max(1, word.weight // 2)
+            word.window = max(1, word.window // 2)
+
+    # Probe scanner
+    def visit(self):
+        pair = self.scan
+        self.scan = (pair + 1) % PAIRS
+        row = pair >> 3
+        if not self.valid[row]:
+            return None
+        word = self.words[row][pair & 7]
+        if word.probe:
+            word.probe = 0
+            self.count(PROBES_LOST)
+            return None
+        word.probe = 1
+        self.count(PROBES_SENT)
+        return make_sel(SEL_PROBE, pair, self.tag[row] & mask(20), self.container(word.catalog))
+
+
+# -----------------------------------------------------------------------------
+# Case files
+# -----------------------------------------------------------------------------
+#
+# One operation per line, hexadecimal fields:
+#   W addr value       configuration write through the ring
+#   K index container  catalog write through the ring
+#   D desc             descriptor
+#   F fb               feedback event
+#   B fb desc          feedback and descriptor accepted on one edge
+#   I desc             descriptor sent with empty queues, latency checked
+#   V count            scanner visits that take place here
+#   Q                  wait until every output has left
+#   S                  snapshot, followed by its expected counters
+#   E sel              expected output, in order
+#   C c0 .. c8         expected counters of the snapshot above
+
+def apply_op(model, fields):
+    """Runs one operation line and returns the expected lines that follow it."""
+    code = fields[0]
+    values = [int(field, 16) for field in fields[1:]]
+    if code == "W":
+        model.ring_write(values[0], values[1])
+    elif code == "K":
+        model.catalog[values[0]] = values[1]
+    elif code in ("D", "I"):
+        return ["E %040x" % model.descriptor(values[0])]
+    elif code == "F":
+        model.feedback(values[0])
+    elif code == "B":
+        model.feedback(values[0])
+        return ["E %040x" % model.descriptor(values[1])]
+    elif code == "V":
+        lines = []
+        for _ in range(values[0]):
+            sel = model.visit()
+            if sel is not None:
+                lines.append("E %040x" % sel)
+        return lines
+    elif code == "S":
+        return ["C " + " ".join("%08x" % value for value in model.counters)]
+    elif code not in ("Q",):
+        raise ValueError("unknown operation " + code)
+    return []
+
+
+def expect(lines):
+    model = Selector()
+    result = []
+    for line in lines:
+        text = line.strip()
+        if not text or text.startswith("#") or text[0] in "EC":
+            continue
+        result.append(text)
+        result.extend(apply_op(model, text.split()))
+    return result
+
+
+# -----------------------------------------------------------------------------
+# Directed cases
+# -----------------------------------------------------------------------------
+
+class Case:
+    """Collects operations and checks each against a running model."""
+
+    def __init__(self, name):
+        self.name = name
+        self.model = Selector()
+        self.lines = []
+        self.draws = 0
+
+    def emit(self, text):
+        self.lines.append(text)
+        self.lines.extend(apply_op(self.model, text.split()))
+        return self.lines[-1]
+
+    def config(self, address, value):
+        self.emit("W %04x %08x" % (address, value))
+
+    def catalog(self, index, container):
+        self.emit("K %02x %032x" % (index, container))
+
+    def entropy_for(self, draw):
+        return self.model.lfsr ^ draw
+
+    def desc(self, key, group=0, cookie=0, draw=None, entropy=0, no_alloc=0, code="D"):
+        if draw is not None:
+            entropy = self.entropy_for(draw)
+        return self.emit("%s %024x" % (code, make_desc(key, group, cookie, entropy, no_alloc)))
+
+    def fb(self, kind, handle, key_check, count=0, value=0):
+        self.emit("F %016x" % make_fb(kind, handle, key_check, count, value))
+
+    def both(self, fb, desc):
+        return self.emit("B %016x %024x" % (fb, desc))
+
+    def quiet(self):
+        self.emit("Q")
+
+    def snapshot(self):
+        self.emit("Q")
+        self.emit("S")
+
+    def row_of(self, key):
+        set_index = key & 31
+        for way in range(WAYS):
+            row = 4 * set_index + way
+            if self.model.valid[row] and self.model.tag[row] == key >> 5:
+                return row
+        return None
+
+    def text(self, command):
+        return "# generated by %s\n" % command + "\n".join(self.lines) + "\n"
+
+
+def key_for(set_index, tag):
+    return (tag << 5) | set_index
+
+
+def container_pattern(index):
+    value = 0
+    for word in range(4):
+        value |= ((index * 0x9E3779B1 + word * 0x7F4A7C15) & mask(32)) << (32 * word)
+    return value ^ (index << 120) ^ (index << 8)
+
+
+def program_catalog(case, groups):
+    for group in groups:
+        for path in range(PATHS):
+            case.catalog(8 * group + path, container_pattern(8 * group + path))
+
+
+def handle_of(sel):
+    return sel_fields(int(sel.split()[1], 16))["handle"]
+
+
+def case_basic():
+    case = Case("basic")
+    case.config(REG_PROBE_GAP, 0)
+    program_catalog(case, [0, 1, 31])
+
+    # latency of a fill and of a hit with empty queues
+    key = key_for(3, 0x1234567)
+    case.desc(key, group=1, cookie=0xABCDE, code="I")
+    case.quiet()
+    case.desc(key, group=1, cookie=0x12345, code="I")
+    case.quiet()
+
+    # hits spread over the row, then a no_alloc miss
+    for n in range(20):
+        case.desc(key, group=0, cookie=n, entropy=(n * 0x3C5A) & 0xFFFF)
+    case.desc(key_for(3, 0x7654321), cookie=0xFFFFF, no_alloc=1, entropy=0xFFFF)
+    case.desc(key_for(3, 0x7654321), group=31, cookie=0x00001)
+
+    # fill one set, then evict by pLRU in several touch orders
+    keys = [key_for(9, 0x100 + n) for n in range(4)]
+    for n, key in enumerate(keys):
+        case.desc(key, group=n % 2, cookie=n)
+    spare = [key_for(9, 0x200 + n) for n in range(8)]
+    for order in ([0, 2, 1, 3], [3, 1], [2], [0, 1, 2, 3, 0], [], [1, 1]):
+        for index in order:
+            case.desc(keys[index], cookie=0x40 + index)
+        fresh = spare.pop(0)
+        case.desc(fresh, group=31, cookie=0x80 + len(spare))
+        gone = next(k for k in keys if case.row_of(k) is None)
+        keys[keys.index(gone)] = fresh
+        spare.append(gone)
+
+    # no_alloc on a hit behaves as a hit, reserved bits are ignored
+    live = keys[0]
+    case.emit("D %024x" % make_desc(live, 1, 0x5A5A5, 0x1111, 1, 15))
+    case.quiet()
+
+    # every set and way once, back to back
+    for set_index in range(SETS):
+        for way in range(WAYS):
+            case.desc(key_for(set_index, 0x1FFFFFFFFFF0 | way), group=set_index % 2,
+                      cookie=set_index * 4 + way, entropy=set_index * 997)
+    case.snapshot()
+    return case
+
+
+def case_feedback():
+    case = Case("feedback")
+    case.config(REG_PROBE_GAP, 0)
+    case.config(REG_DEF_WEIGHT, 200)
+    case.config(REG_DEF_WINDOW, 3)
+    case.config(REG_DEF_SRTT, 0x1234)
+    case.config(REG_MAX_WEIGHT, 203)
+    case.config(REG_MAX_WINDOW, 5)
+    program_catalog(case, [2, 3])
+
+    key = key_for(17, 0x2AAAA55555A)
+    check = (key >> 5) & mask(24)
+    first = case.desc(key, group=2, cookie=1)
+    row = handle_of(first) >> 3
+
+    # acks grow weight and window to their ceilings
+    for n in range(5):
+        case.fb(FB_ACK, row << 3 | 4, check, 0, 0x8000 + n)
+    for n in range(12):
+        case.desc(key, cookie=0x100 + n, draw=(n * 0x1555) & 0xFFFF)
+    # saturation at zero and the excess counter
+    case.fb(FB_ACK, row << 3 | 4, check, 200, 0xFFFF)
+    case.fb(FB_LOSS, row << 3 | 5, check, 1)
+    case.fb(FB_ECN, row << 3 | 6, check, 255)
+    case.fb(FB_ACK, row << 3 | 7, check, 0)
+    for n in range(6):
+        case.fb(FB_ECN, row << 3 | 0, check, 0)
+    for n in range(10):
+        case.fb(FB_LOSS, row << 3 | 1, check, 0)
+    for n in range(24):
+        case.desc(key, cookie=0x200 + n, draw=(n * 0x0AB1 + 7) & 0xFFFF)
+
+    # key_check: 24 bits compared, upper key bits not
+    case.fb(FB_ACK, row << 3 | 2, check ^ 0x800000, 3)
+    case.fb(FB_ACK, row << 3 | 2, check ^ 0x000001, 3)
+    case.fb(FB_ACK, row << 3 | 2, check, 3)
+    case.fb(FB_PROBE, row << 3 | 3, check ^ 0xF00000, 1, 0xF1234)
+    case.fb(FB_PROBE, row << 3 | 3, check ^ 0x080000, 1, 0x4321)
+    case.fb(FB_LOSS, (row ^ 1) << 3 | 2, check, 1)
+    case.fb(FB_ECN, 0x3FF, 0, 1)
+    for n in range(8):
+        case.desc(key, cookie=0x300 + n, draw=0xFFFF - n * 0x2000)
+
+    # a second destination that aliases in bits 28:5 only
+    alias = key ^ (1 << 40)
+    case.desc(alias, group=3, cookie=0x400)
+    for kind in (FB_ACK, FB_ECN, FB_LOSS, FB_PROBE):
+        case.fb(kind, row << 3, check, 1, 0x777)
+    for n in range(8):
+        case.desc(key, cookie=0x500 + n, draw=n * 0x1F00)
+    case.snapshot()
+    return case
+
+
+def case_bypass():
+    case = Case("bypass")
+    case.config(REG_PROBE_GAP, 0)
+    case.config(REG_DEF_WINDOW, 2)
+    case.config(REG_DEF_WEIGHT, 5)
+    case.config(REG_MAX_WINDOW, 4)
+    program_catalog(case, [4])
+
+    key = key_for(5, 0x0C0FFEE)
+    check = (key >> 5) & mask(24)
+    row = handle_of(case.desc(key, group=4, cookie=0)) >> 3
+    for n in range(15):
+        case.desc(key, cookie=1 + n, draw=n * 0x1111)
+
+    # full row: feedback then selection on the next cycle, and on one edge
+    for path in range(PATHS):
+        case.fb(FB_ACK, row << 3 | path, check, 1)
+        case.desc(key, cookie=0x10 + path, draw=0x8000)
+        case.desc(key, cookie=0x20 + path, draw=0x0000)
+    for path in range(PATHS):
+        fb = make_fb(FB_LOSS, row << 3 | path, check, 1)
+        case.both(fb, make_desc(key, 0, 0x30 + path, case.entropy_for(0xFFFF)))
+
+    # window raised and lowered by the operation just ahead
+    for path in (3, 0, 7):
+        case.fb(FB_ACK, row << 3 | path, check, 0)
+        case.desc(key, cookie=0x40 + path, draw=0x4000)
+        case.fb(FB_ECN, row << 3 | path, check, 0)
+        case.desc(key, cookie=0x48 + path, draw=0x4000)
+        case.fb(FB_LOSS, row << 3 | path, check, 0)
+        case.desc(key, cookie=0x50 + path, draw=0xC000)
+        case.desc(key, cookie=0x58 + path, draw=0xC000)
+
+    # selection then feedback on the chosen path
+    for n in range(8):
+        sel = case.desc(key, cookie=0x60 + n, draw=n * 0x2000)
+        case.fb(FB_ACK, handle_of(sel), check, 2)
+        case.desc(key, cookie=0x68 + n, draw=n * 0x2000)
+
+    # weight change seen by the next selection
+    for n in range(6):
+        case.fb(FB_ACK, row << 3 | 2, check, 0)
+        case.desc(key, cookie=0x70 + n, draw=0x2000 + n * 0x1000)
+    for n in range(4):
+        case.fb(FB_LOSS, row << 3 | 2, check, 0)
+        case.desc(key, cookie=0x78 + n, draw=0x2000 + n * 0x1000)
+    case.snapshot()
+    return case
+
+
+def case_evict():
+    case = Case("evict")
+    case.config(REG_PROBE_GAP, 0)
+    case.config(REG_DEF_WINDOW, 1)
+    program_catalog(case, [5, 6, 7])
+
+    set_index = 11
+    keys = [key_for(set_index, 0x5000 + n) for n in range(6)]
+    checks = [(k >> 5) & mask(24) for k in keys]
+    handles = {}
+    for n in range(4):
+        handles[n] = [handle_of(case.desc(keys[n], group=5 + n % 3, cookie=n))]
+        for m in range(7):
+            handles[n].append(handle_of(case.desc(keys[n], cookie=0x10 * n + m)))
+
+    # evict a full destination with its own operations just ahead and behind
+    victim_row = 4 * set_index + case.model.victim(set_index)
+    victim = next(n for n in range(4) if case.row_of(keys[n]) == victim_row)
+    case.fb(FB_ECN, handles[victim][7], checks[victim], 1)
+    case.fb(FB_ACK, handles[victim][0], checks[victim], 1)
+    case.desc(keys[4], group=6, cookie=0x101)
+    case.fb(FB_ACK, handles[victim][1], checks[victim], 1)
+    case.desc(keys[4], cookie=0x102)
+    case.desc(keys[victim], cookie=0x103, no_alloc=1)
+
+    # stale feedback after the old destination returns to the same way
+    for n in range(4):
+        if n != victim:
+            case.desc(keys[n], cookie=0x110 + n)
+    back = handle_of(case.desc(keys[victim], group=7, cookie=0x120))
+    if back >> 3 != victim_row:
+        raise SystemExit("evict case: destination did not return to its way")
+    for handle in handles[victim][2:5]:
+        case.fb(FB_ACK, handle, checks[victim], 1)
+    case.fb(FB_LOSS, handles[victim][5], checks[victim], 9)
+    for n in range(8):
+        case.desc(keys[victim], cookie=0x130 + n, draw=n * 0x2100)
+    case.quiet()
+
+    # two misses in one set back to back, same and different keys
+    case.desc(keys[5], group=5, cookie=0x140)
+    case.desc(keys[5], cookie=0x141)
+    other = key_for(set_index, 0x6000)
+    case.desc(other, group=6, cookie=0x142)
+    case.desc(key_for(set_index, 0x6001), group=7, cookie=0x143)
+    case.desc(other, cookie=0x144)
+    case.fb(FB_ACK, back, checks[victim], 1)
+    case.snapshot()
+    return case
+
+
+def case_pick():
+    case = Case("pick")
+    case.config(REG_PROBE_GAP, 0)
+    case.config(REG_DEF_WEIGHT, 0)
+    case.config(REG_DEF_WINDOW, 0)
+    case.config(REG_MAX_WEIGHT, 1)
+    case.config(REG_MAX_WINDOW, 0x1FF)
+    program_catalog(case, [8, 9])
+
+    # every weight at its minimum, with boundary draws
+    key = key_for(20, 0x99)
+    check = (key >> 5) & mask(24)
+    row = handle_of(case.desc(key, group=8, cookie=0, draw=0)) >> 3
+    case.fb(FB_ACK, row << 3, check, 1)
+    for path in range(PATHS):
+        for n in range(40):
+            case.fb(FB_ACK, row << 3 | path, check, 0)
+    for draw in (0x0000, 0x1FFF, 0x2000, 0x2001, 0x7FFF, 0x8000, 0xDFFF, 0xE000, 0xFFFF):
+        sel = case.desc(key, cookie=draw, draw=draw)
+        case.fb(FB_LOSS, handle_of(sel), check, 0)
+    for n in range(80):
+        case.desc(key, cookie=0x800 + n, entropy=(n * 0x3B9F) & 0xFFFF)
+    case.quiet()
+
+    # unequal weights, with draws on each boundary of the scaled prefix sums
+    case.config(REG_MAX_WEIGHT, 255)
+    weights = [1, 2, 3, 5, 8, 13, 21, 41]
+    second = key_for(21, 0x77)
+    check2 = (second >> 5) & mask(24)
+    row2 = handle_of(case.desc(second, group=9, cookie=1, draw=0)) >> 3
+    case.fb(FB_ACK, row2 << 3, check2, 1)
+    for path, weight in enumerate(weights):
+        for n in range(weight - 1):
+            case.fb(FB_ACK, row2 << 3 | path, check2, 0)
+    for path in range(PATHS):
+        case.fb(FB_ECN, row2 << 3 | path, check2, 0)
+        case.fb(FB_ACK, row2 << 3 | path, check2, 0)
+    words = case.model.words[row2]
+    live = [word.weight for word in words]
+    total = sum(live)
+    prefix = 0
+    for path in range(PATHS):
+        prefix += live[path]
+        exact = (65536 * prefix) // total
+        for draw in (exact - 1, exact, exact + 1):
+            if 0 <= draw <= 0xFFFF:
+                sel = case.desc(second, cookie=draw & 0xFFFFF, draw=draw)
+                case.fb(FB_ACK, handle_of(sel), check2, 1)
+                case.fb(FB_LOSS, handle_of(sel), check2, 0)
+                case.fb(FB_ACK, handle_of(sel), check2, 0)
+    for n in range(64):
+        case.desc(second, cookie=0x1000 + n, entropy=(n * 0x9E37) & 0xFFFF)
+    case.snapshot()
+    return case
+
+
+def case_probe():
+    case = Case("probe")
+    case.config(REG_PROBE_GAP, 0)
+    program_catalog(case, [10, 11])
+
+    # rows 0 to 3 (set 0) valid with one recent way, the rest of the table empty
+    keys = [key_for(0, 0xF00000 + (way << 20) + 0x1234 * way) for way in range(4)]
+    for way, key in enumerate(keys):
+        case.desc(key, group=10 + way % 2, cookie=way)
+    case.desc(keys[2], cookie=0x10)
+    case.desc(keys[0], cookie=0x11)
+    case.quiet()
+
+    # first walk probes the 32 pairs of set 0
+    case.config(REG_PROBE_GAP, 1)
+    case.emit("V %x" % 32)
+    case.quiet()
+    # return some probes with random upper bits, lose the others
+    for pair in range(32):
+        row, tag = pair >> 3, case.model.tag[pair >> 3]
+        if pair % 3 == 0:
+            case.fb(FB_PROBE, pair, ((pair * 7 + 1) & 15) << 20 | tag & mask(20), 0, 0x100 * pair)
+        elif pair % 3 == 1:
+            case.fb(FB_PROBE, pair, (tag ^ 0x10) & mask(24), 0, 0x100)
+    case.quiet()
+
+    # the second walk clears the lost ones, the third probes them again
+    case.emit("V %x" % PAIRS)
+    case.quiet()
+    case.emit("V %x" % PAIRS)
+    case.quiet()
+    case.config(REG_PROBE_GAP, 0)
+
+    # the scanner has left pLRU alone, so the next misses evict by it
+    for n in range(3):
+        case.desc(key_for(0, 0x1000 + n), group=11, cookie=0x20 + n)
+    case.snapshot()
+    return case
+
+
+CASES = [case_basic, case_feedback, case_bypass, case_evict, case_pick, case_probe]
+
+
+# -----------------------------------------------------------------------------
+# Command line
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Hoolock-PSE reference model")
+    commands = parser.add_subparsers(dest="command", required=True)
+    run = commands.add_parser("expect", help="add expected outputs to a file of operations")
+    run.add_argument("ops")
+    generate = commands.add_parser("generate", help="write the directed case files")
+    generate.add_argument("directory")
+    arguments = parser.parse_args()
+
+    if arguments.command == "expect":
+        with open(arguments.ops) as handle:
+            lines = handle.readlines()
+        header = [line.rstrip("\n") for line in lines if line.startswith("#")][:1]
+        sys.stdout.write("\n".join(header + expect(lines)) + "\n")
+        return 0
+
+    command = "python3 model/hoolock_ref.py generate " + arguments.directory
+    os.makedirs(arguments.directory, exist_ok=True)
+    names = []
+    for builder in CASES:
+        case = builder()
+        check = expect(case.lines)
+        if check != case.lines:
+            raise SystemExit("case %s does not reproduce" % case.name)
+        path = os.path.join(arguments.directory, case.name + ".case")
+        with open(path, "w") as handle:
+            handle.write(case.text(command))
+        names.append(path)
+    with open(os.path.join(arguments.directory, "cases.list"), "w") as handle:
+        handle.write("\n".join(names) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
