@@ -186,9 +186,9 @@ Accepted descriptors and feedback events enter one input queue and are
 processed in the order in which they were accepted. A descriptor and a feedback
 event accepted on the same edge enter in the order feedback first. Each
 operation sees the effect of every operation that entered before it, and of
-none after it, with one exception: a selection that enters the pipeline in the
-cycle right after an operation on the same row picks with that operation's old
-weights (section 3.6). The reference model processes the operations one at a
+none after it, with one exception: a selection that enters the pipeline one or
+two cycles after an operation on the same row can pick with that operation's
+old weights (section 3.6). The reference model processes the operations one at a
 time in that order and gives the exact outcome of each.
 
 Probe visits and catalog writes enter the pipeline in slots that the input
@@ -277,17 +277,18 @@ applied whether or not a probe is outstanding.
 3.6 In-flight bypass
 --------------------
 
-A selection sees the in-flight and window change of the operation immediately
-ahead of it, in both directions, and every change of every earlier operation.
-The weight change of the operation immediately ahead is the exception. A
-selection that enters the pipeline in the cycle right after an operation on
-the same row makes its pick with the weights that the row had before that
-operation, and writes the chosen path's word with that operation's change in
-place. A selection that enters two or more cycles later sees the new weight.
-Whether two operations enter in consecutive cycles depends on the fill holds,
-output credits and idle slots between them, so at the ports either pick can be
-seen when an operation that changed a weight of the row is followed at once by
-a selection to the same row. The pipeline stages that provide the bypass are
+A selection sees the in-flight and window change of every operation ahead of
+it, in both directions, including the operation immediately ahead. Weight is
+the exception. A selection makes its pick with the weights that the row had
+before the changes of the operations that entered the pipeline in the one or
+two cycles before it, unless such an operation filled the row, whose default
+weights are always seen. The chosen path's word is still written with every
+change in place, and a selection that enters three or more cycles later sees
+the new weight. Whether operations enter in consecutive cycles depends on the
+fill holds, output credits and idle slots between them, so at the ports a pick
+can use or not use the weight change of either of the two operations on the
+same row that directly precede the selection, the later one only if the
+earlier one is also not used. The pipeline stages that provide the bypass are
 given in section 6.
 
 3.7 Catalog

@@ -1,0 +1,45 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of hoolock_pse
+# ============================================================================
+
+SHELL        := /bin/bash
+BUILD        := build
+CONFIG       := signoff/hoolock_pse.toml
+THREADS      ?= 8
+
+.PHONY: all test bench mutants coverage early signoff clean help
+
+all: test
+
+help:
+	@grep -E '^[a-z-]+:.*' Makefile flow/flow.mk model/model.mk 2>/dev/null | sed 's/:.*//' | sort -u
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
+
+# ----------------------------------------------------------------------------
+# Flow, models and project checks
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+-include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+test:
+	bash scripts/ci_checks.sh
+
+clean:
+	rm -rf $(BUILD)/*

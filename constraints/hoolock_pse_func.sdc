@@ -1,0 +1,166 @@
+# ==============================================================================
+# hoolock_pse_func.sdc : functional mode constraints
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+set core_period 1111
+set ring_period 4000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 33  [get_clocks core_clk]
+set_clock_uncertainty -setup 120 [get_clocks ring_clk]
+set_clock_uncertainty -hold  8   [get_clocks {core_clk ring_clk}]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so their delays carry 10% in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram_32x46 */fakeregfile_128x64 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional operation holds the scan enable low, which selects D at every flop.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Port environment
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set core_edge [at_mean_arrival core_clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# ------------------------------------------------------------------------------
+# Descriptor interface (core_clk)
+# ------------------------------------------------------------------------------
+
+set desc_in  [get_ports {desc_valid desc_data[*]}]
+set desc_out [get_ports desc_ready]
+
+set_input_delay  {*}$core_edge -max 500 $desc_in
+set_input_delay  {*}$core_edge -min 0   $desc_in
+set_output_delay {*}$core_edge -max 555 $desc_out
+set_output_delay {*}$core_edge -min 0   $desc_out
+
+# ------------------------------------------------------------------------------
+# Feedback interface (core_clk)
+# ------------------------------------------------------------------------------
+
+set fb_in  [get_ports {fb_valid fb_data[*]}]
+set fb_out [get_ports fb_ready]
+
+set_input_delay  {*}$core_edge -max 445 $fb_in
+set_input_delay  {*}$core_edge -min 0   $fb_in
+set_output_delay {*}$core_edge -max 555 $fb_out
+set_output_delay {*}$core_edge -min 0   $fb_out
+
+# ------------------------------------------------------------------------------
+# Selected-path interface (core_clk)
+# ------------------------------------------------------------------------------
+
+set sel_in  [get_ports sel_ready]
+set sel_out [get_ports {sel_valid sel_data[*]}]
+
+set_input_delay  {*}$core_edge -max 500 $sel_in
+set_input_delay  {*}$core_edge -min 0   $sel_in
+set_output_delay {*}$core_edge -max 555 $sel_out
+set_output_delay {*}$core_edge -min 0   $sel_out
+
+# ------------------------------------------------------------------------------
+# Register ring (ring_clk)
+# ------------------------------------------------------------------------------
+
+set ring_in  [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+
+set_input_delay  {*}$ring_edge -max 1800 $ring_in
+set_input_delay  {*}$ring_edge -min 0    $ring_in
+set_output_delay {*}$ring_edge -max 1800 $ring_out
+set_output_delay {*}$ring_edge -min 0    $ring_out
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# In functional operation scan_in reaches only the held-off SI inputs, and
+# scan_out shows the last register of its chain. Like the ready signals, they
+# take the tightest functional budget of their direction (500 ps in, 555 ps
+# out), because the shift budget of 2000 ps does not fit in a core period and
+# a false path would leave scan_out unchecked.
+set scan_core_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set scan_ring_in  [get_ports {scan_in[8]}]
+set scan_ring_out [get_ports {scan_out[8]}]
+
+set_input_delay  {*}$core_edge -max 500 $scan_core_in
+set_input_delay  {*}$core_edge -min 0   $scan_core_in
+set_output_delay {*}$core_edge -max 555 $scan_core_out
+set_output_delay {*}$core_edge -min 0   $scan_core_out
+set_input_delay  {*}$ring_edge -max 500 $scan_ring_in
+set_input_delay  {*}$ring_edge -min 0   $scan_ring_in
+set_output_delay {*}$ring_edge -max 555 $scan_ring_out
+set_output_delay {*}$ring_edge -min 0   $scan_ring_out
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+
+# An input delay of 0 gives each raw reset a launching clock, so that its
+# bound below is checked as a clocked path.
+set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
+
+# core_rst_n reaches only the first stage of its synchroniser, and the wire
+# must settle within one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+
+# The synchroniser samples core_rst_n on an edge unrelated to it, so hold has
+# no meaning there.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# ring_rst_n reaches only the first stage of its synchroniser, and the wire
+# must settle within one ring period.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+
+# The synchroniser samples ring_rst_n on an edge unrelated to it, so hold has
+# no meaning there.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# core_clk and ring_clk are unrelated. Every transfer is a four-phase
+# handshake whose held data is stable for two receiving cycles before it is
+# used, and whose request enters a two-stage synchroniser. One core period
+# bounds the skew of the held data and leaves the first stage most of a cycle
+# to settle.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Hold between unrelated clock edges has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# The ring-to-core transfers use the same handshake and take the same bound.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Hold between unrelated clock edges has no meaning.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

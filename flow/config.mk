@@ -1,0 +1,83 @@
+# ==============================================================================
+# config.mk : ORFS settings of hoolock_pse
+# ==============================================================================
+
+export HOOLOCK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+HOOLOCK_FLOW := $(HOOLOCK_ROOT)/flow
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME            = hoolock_pse
+export PLATFORM               = asap7
+
+HOOLOCK_RTL                   = $(HOOLOCK_ROOT)/rtl/hoolock_pkg.sv \
+                                $(filter-out %/hoolock_pkg.sv,$(sort $(wildcard $(HOOLOCK_ROOT)/rtl/*.sv)))
+export VERILOG_FILES         ?= $(HOOLOCK_RTL)
+export SDC_FILE               = $(HOOLOCK_ROOT)/constraints/hoolock_pse_func.sdc
+
+export HOOLOCK_MACROS         = fakeram_32x46 fakeregfile_128x64 fakeram_256x128
+export ADDITIONAL_LEFS        = $(foreach macro,$(HOOLOCK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS        = $(foreach macro,$(HOOLOCK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY        = fake.*
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+export CORNER                 = WC
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE  = $(HOOLOCK_FLOW)/set_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export HOOLOCK_UTILIZATION    = 54
+export HOOLOCK_ASPECT         = 1.6
+export HOOLOCK_CORE_MARGIN    = 2.16
+export HOOLOCK_PIN_ORDER      = $(HOOLOCK_ROOT)/constraints/pin_order.csv
+
+export PRE_FLOORPLAN_TCL      = $(HOOLOCK_FLOW)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL     = $(HOOLOCK_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(HOOLOCK_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL   = $(HOOLOCK_FLOW)/pin_place.tcl
+export PDN_TCL                = $(HOOLOCK_FLOW)/pdn.tcl
+
+export MACRO_PLACE_HALO       = 2.16 2.16
+export MACRO_ROWS_HALO_X      = 2.16
+export MACRO_ROWS_HALO_Y      = 2.16
+export HOOLOCK_BANK_CHANNEL   = 18
+
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+export HOOLOCK_PIN_LAYER_H    = $(IO_PLACER_H)
+export HOOLOCK_PIN_LAYER_V    = $(IO_PLACER_V)
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(HOOLOCK_FLOW)/scan_stitch.tcl
+export HOOLOCK_SCAN_CHAINS    = core_clk 8 ring_clk 1
+export POST_DETAIL_PLACE_TCL  = $(HOOLOCK_FLOW)/global_connect.tcl
+
+export SKIP_REPORT_METRICS    = 1

@@ -1,0 +1,200 @@
+# ==============================================================================
+# scan_stitch.tcl : scan chains by location after global placement
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Clock of each scan flop
+# ------------------------------------------------------------------------------
+
+# The clock pin is traced back through clock gates, buffers and inverters to
+# the port that drives it. Only ICG cells and single-input cells are crossed.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [$port getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[llength $inputs] == 1} {
+      set iterm [lindex $inputs 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set chain_plan $::env(HOOLOCK_SCAN_CHAINS)
+set flops {}
+foreach clock [dict keys $chain_plan] {
+  dict set flops $clock {}
+}
+
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_port [$inst findITerm CLK]]
+  if {![dict exists $flops $clock]} {
+    utl::error FLW 931 "Scan flop [$inst getName] is clocked by '$clock', which has no chains."
+  }
+  set box [$inst getBBox]
+  dict lappend flops $clock [list $inst \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
+# Order by location
+# ------------------------------------------------------------------------------
+
+# Splits a list into count runs whose lengths differ by one at most.
+proc split_even {items count} {
+  set runs {}
+  set total [llength $items]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last  [expr {($index + 1) * $total / $count - 1}]
+    lappend runs [lrange $items $first $last]
+  }
+  return $runs
+}
+
+# A chain covers one vertical stripe in an even number of columns of about
+# 3 um, up one column and down the next, so that it starts and ends at the
+# south edge where the scan pins are.
+proc serpentine {flops} {
+  set by_x [lsort -real -index 1 $flops]
+  set width [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+  set columns [expr {max(2, 2 * int(round($width / 6.0)))}]
+  set columns [expr {min($columns, 2 * max(1, [llength $flops] / 2))}]
+  set order {}
+  set upward 1
+  foreach column [split_even $by_x $columns] {
+    if {$upward} {
+      lappend order {*}[lsort -real -increasing -index 2 $column]
+    } else {
+      lappend order {*}[lsort -real -decreasing -index 2 $column]
+    }
+    set upward [expr {!$upward}]
+  }
+  return $order
+}
+
+set chains {}
+dict for {clock count} $chain_plan {
+  set stripes [split_even [lsort -real -index 1 [dict get $flops $clock]] $count]
+  foreach stripe $stripes {
+    if {[llength $stripe] == 0} {
+      utl::error FLW 932 "Too few $clock flops for $count chains."
+    }
+    lappend chains [list $clock [serpentine $stripe]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+# Returns the net that a scan input port drives, past its port buffer.
+proc scan_in_net {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    foreach term [$buffer getITerms] {
+      if {[$term isOutputSignal]} {
+        return [$term getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# The RTL ties scan_out low. The tie, or the port buffer that it feeds, is
+# rewired to the last flop of the chain, and a tie left without loads goes.
+proc drive_scan_out {name net} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm $name]
+  set old   [$port getNet]
+  set driver ""
+  foreach term [$old getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    $port disconnect
+    $port connect $net
+  }
+  if {$old eq "NULL"} {
+    return
+  }
+  set loads 0
+  foreach term [$old getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+    foreach term [$old getITerms] {
+      if {[string match TIE* [[[$term getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$term getInst]
+      }
+    }
+    odb::dbNet_destroy $old
+  }
+}
+
+set record [open $::env(RESULTS_DIR)/scan_chains.csv w]
+puts $record "chain,position,instance,clock"
+
+set index 0
+foreach chain $chains {
+  lassign $chain clock members
+  set previous [scan_in_net "scan_in\[$index\]"]
+  set position 0
+  foreach member $members {
+    set inst [lindex $member 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_${index}_$position"]
+      [$inst findITerm QN] connect $previous
+    }
+    puts $record "$index,$position,[$inst getName],$clock"
+    incr position
+  }
+  drive_scan_out "scan_out\[$index\]" $previous
+  puts [format "Scan chain %d: %4d flops on %s" $index [llength $members] $clock]
+  incr index
+}
+close $record

@@ -1,0 +1,11 @@
+# ==============================================================================
+# set_rc.tcl : layer parasitics with the power layers
+# ==============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis
+# (PSM-0021). These are the sheet values of the extraction rules. No signal
+# routes there, so they carry no capacitance.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
