@@ -95,3 +95,18 @@ flow-ci:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-gates flow-check flow-timing
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-early
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+# The committed picture is generated: 'make picture PICTURE_ODB=... PICTURE=...'.
+PICTURE_ODB ?= $(FLOW_PLACED)
+PICTURE     ?= runs/hoolock_pse_placed.png
+
+.PHONY: picture
+picture:
+	@mkdir -p $(FLOW_WORK)/picture
+	HOOLOCK_ODB=$(PICTURE_ODB) HOOLOCK_PICTURE=$(FLOW_WORK)/picture/full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_WORK)/picture/picture.log 2>&1
+	convert $(FLOW_WORK)/picture/full.png -resize 640x -colors 32 -strip $(PICTURE)
