@@ -596,3 +596,127 @@ can be taken as the acknowledge of the next copy. It also found that a catalog
 write taken just before a ring reset must not be acknowledged after it, which
 section 4.4 states. Ring frames and metastability are abstracted.
 
+8. Floorplan and power
+======================
+
+8.1 Outline
+-----------
+
+The die is a rectangle of 1.6:1 with its long edges north and south. The core
+is sized so that the starting utilization, the cell area of the netlist after
+the scan-flop swap plus the macro area over the core area, is 54%. The flow
+computes it from the synthesised netlist, because each flop grows from
+0.2916 um2 (DFFHQNx1) to 0.3645 um2 (SDFHx1) in the swap. The trial netlist
+gave the figures below.
+
+=================================  ===============================
+Figure                             Value
+=================================  ===============================
+Standard cells after the swap      5,142.6 + 458.8 um2
+Macros                             3,924.0 um2
+Core                               169.344 x 104.220 um
+Die                                173.664 x 108.540 um
+Starting utilization               54.16%
+=================================  ===============================
+
+8.2 Macros
+----------
+
+The macros are placed from the data flow, as given below. Every macro pin lies
+on the macro's west edge on M4, so the orientation sets the side the pins face.
+
+==============  ===================================================  ===========
+Macros          Place                                                Pins face
+==============  ===================================================  ===========
+8 state banks   flush with the south edge in four facing pairs,      the pair's
+                with an 18 um logic channel inside each pair and     channel
+                3.44 um between pairs
+catalog         flush with the east edge, from the south             west
+4 tag macros    stacked on the west edge from the north-west corner  east
+==============  ===================================================  ===========
+
+Each macro has a halo of 2.16 um, so a channel keeps rows 13.68 um wide, each
+with its taps. The arbiter and input registers sit under the north pins, the
+tag compare beside the tags, the merge, pick and update logic in a band north
+of the banks, and the output queue under the selected-path pins.
+
+8.3 Pins and layers
+-------------------
+
+The three wide interfaces lie on the north edge in the transport engine's
+order (``doc/pin_order.rst``). Signals route on M1 to M7. North and south pins
+are on M5, west and east pins on M4.
+
+8.4 Power grid
+--------------
+
+The grid is given below. The block's VDD and VSS pins are the M9 straps, where
+the chip grid feeds the block.
+
+=======  ======================  ==========  =========
+Layer    Use                     Width (um)  Pitch (um)
+=======  ======================  ==========  =========
+M1, M2   rails on every row      0.018       0.54
+M5       straps, core and macros 0.12        2.16
+M6       straps                  0.288       4.32
+M7       straps                  0.544       21.6
+M8, M9   straps, block pins      1.6         21.6
+=======  ======================  ==========  =========
+
+Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 of
+0.114 um to keep the via spacing rules. Macros connect from their M4 pins to M5.
+Static IR drop must stay within 2% on each rail, with 2.5 mW per state bank,
+1.8 mW for the catalog and 0.6 mW per tag macro.
+
+9. Clocking, constraints and scan
+=================================
+
+9.1 Constraints
+---------------
+
+The constraints are written for two modes. In func, scan_en is held at 0.
+In shift, scan_en is free and both clocks run at 10 ns. The port budgets are
+given below, counted from the mean clock arrival at the registers. Every port
+is driven by BUFx2_ASAP7_75t_R and loaded with 5 fF.
+
+==============================  ======  =======  =======  ==========
+Ports                           Mode    Input    Output   Clock
+==============================  ======  =======  =======  ==========
+desc_valid, desc_data           func    500 ps            core_clk
+desc_ready                      func             555 ps   core_clk
+fb_valid, fb_data               func    445 ps            core_clk
+fb_ready                        func             555 ps   core_clk
+sel_ready                       func    500 ps            core_clk
+sel_valid, sel_data             func             555 ps   core_clk
+ring_in_valid, ring_in_data     func    1.8 ns            ring_clk
+ring_out_valid, ring_out_data   func             1.8 ns   ring_clk
+scan_in, scan_out 0 to 7        func    500 ps   555 ps   core_clk
+scan_in, scan_out 8             func    1.8 ns   1.8 ns   ring_clk
+every port                      shift   2.0 ns   2.0 ns   its clock
+==============================  ======  =======  =======  ==========
+
+The ready signals have no figure of their own, so each takes the tightest
+budget of its direction, and all three are driven from registers. Setup
+uncertainty is 33 ps on core_clk and 120 ps on ring_clk, hold uncertainty
+8 ps. Cells and nets carry 5% derates early and late, and the macros 10%,
+because their views are typical only. Figures that rest on the macro views
+are therefore estimates.
+
+The raw resets and every crossing between the clocks are bounded by
+set_max_delay -ignore_clock_latency at one period of the receiving clock (one
+core period for crossings in either direction in func, 10 ns in shift), with
+hold not checked. Every crossing is a two-stage synchroniser or data that a
+synchroniser qualifies (section 4.4).
+
+9.2 Scan and clock gating
+-------------------------
+
+Every flop is a scan flop (SDFH) except the first stage of each synchroniser.
+The flow swaps the flops after the floorplan and stitches nine chains by
+location after global placement. Chains 0 to 7 hold the core registers in
+lengths that differ by at most one, and chain 8 holds the ring registers, so no
+chain crosses clocks and none ends on a synchroniser's first stage. SDFH has
+only QN, so each stage inverts, which a scan-shift simulation must allow for.
+Clock gates are ICGx1 cells behind a wrapper with their test enable on
+scan_en, on the wide pipeline registers, the queue entries, the counters and
+the configuration registers.
