@@ -41,6 +41,9 @@ export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
+# The flow's area script maps for delay; the default mapping left stage P at
+# twice the period (run place-2).
+export ABC_AREA               = 1
 
 # ------------------------------------------------------------------------------
 # Floorplan

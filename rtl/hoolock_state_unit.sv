@@ -68,11 +68,14 @@ module hoolock_state_unit
   logic [ROW_BITS-1:0]  last_row;
   logic                 last_fill;
   logic [PATH_BITS-1:0] last_path;
+  logic [PATHS-1:0]     last_paths;
+  logic [PATHS-1:0]     last_eligible;
   logic [STATE_W-1:0]   last_word;
-  logic                 last_reweigh;
   logic                 last_changed;
   logic [STATE_W-1:0]   last_merge_word [PATHS];
   logic [ROW_BITS-1:0]  u_row;
+  logic                 u_alloc;
+  logic [STATE_W-1:0]   u_word [PATHS];
 
   // A fill record keeps word 0 of the default row
   for (genvar i = 0; i < PATHS; i++) begin : g_last_word
@@ -84,6 +87,128 @@ module hoolock_state_unit
       end
     end
   end
+
+  // ==========================================================================
+  // Arithmetic
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [STATE_W-1:0] word;
+    logic [7:0]         excess;
+    logic               eligible;
+    logic               changed;
+  } update_t;
+
+  // 3:2 compressor, sum and shifted carry
+  function automatic logic [1:0][PRODUCT_W-1:0] compress(input logic [PRODUCT_W-1:0] a,
+                                                        input logic [PRODUCT_W-1:0] b,
+                                                        input logic [PRODUCT_W-1:0] c);
+    logic [1:0][PRODUCT_W-1:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // Radix-4 product on multiples of the draw formed ahead of the weight, so
+  // the late weight bits only steer four muxes in front of the adder tree.
+  function automatic logic [PRODUCT_W-1:0] multiply(input logic [3:0][17:0] multiple,
+                                                    input logic [7:0]       weight);
+    logic [3:0][PRODUCT_W-1:0] partial;
+    logic [1:0][PRODUCT_W-1:0] first;
+    logic [1:0][PRODUCT_W-1:0] second;
+
+    for (int k = 0; k < 4; k++) begin
+      partial[k] = PRODUCT_W'(multiple[weight[2*k +: 2]]) << (2 * k);
+    end
+
+    first  = compress(partial[0], partial[1], partial[2]);
+    second = compress(first[0], first[1], partial[3]);
+    return second[0] + second[1];
+  endfunction
+
+  // Feedback event or probe visit on one path word
+  function automatic update_t update(input logic [STATE_W-1:0] word,
+                                     input logic               visit,
+                                     input logic [1:0]         fb_kind,
+                                     input logic [7:0]         count,
+                                     input logic [15:0]        sample,
+                                     input logic [7:0]         max_weight,
+                                     input logic [7:0]         max_window);
+    update_t     result;
+    logic [7:0]  weight;
+    logic [7:0]  inflight;
+    logic [7:0]  window;
+    logic [15:0] srtt;
+    logic [7:0]  ecn;
+    logic [7:0]  inflight_left;
+    logic [15:0] srtt_average;
+    logic [7:0]  ecn_decayed;
+    logic [8:0]  ecn_marked;
+
+    weight   = word[W_WEIGHT_LSB +: 8];
+    inflight = word[W_INFLIGHT_LSB +: 8];
+    window   = word[W_WINDOW_LSB +: 8];
+    srtt     = word[W_SRTT_LSB +: 16];
+    ecn      = word[W_ECN_LSB +: 8];
+
+    // Decrements saturate at zero and the rest is counted
+    if (count > inflight) begin
+      inflight_left = 8'd0;
+      result.excess = count - inflight;
+    end else begin
+      inflight_left = inflight - count;
+      result.excess = 8'd0;
+    end
+
+    srtt_average = srtt - (srtt >> 3) + (sample >> 3);
+    ecn_decayed  = ecn - (ecn >> 4);
+    ecn_marked   = {1'b0, ecn_decayed} + 9'd16;
+
+    result.word = word;
+
+    if (visit) begin
+      // A visit sets a missing probe, or clears one that a full walk left
+      result.word[W_PROBE_BIT] = ~word[W_PROBE_BIT];
+      result.excess            = 8'd0;
+    end else begin
+      case (fb_kind)
+        FB_ACK: begin
+          result.word[W_INFLIGHT_LSB +: 8] = inflight_left;
+          result.word[W_SRTT_LSB +: 16]    = srtt_average;
+          result.word[W_ECN_LSB +: 8]      = ecn_decayed;
+          if (weight < max_weight) begin
+            result.word[W_WEIGHT_LSB +: 8] = weight + 8'd1;
+          end
+          if (window < max_window) begin
+            result.word[W_WINDOW_LSB +: 8] = window + 8'd1;
+          end
+        end
+
+        FB_ECN: begin
+          result.word[W_INFLIGHT_LSB +: 8] = inflight_left;
+          result.word[W_ECN_LSB +: 8]      = ecn_marked[8] ? 8'hFF : ecn_marked[7:0];
+          result.word[W_WEIGHT_LSB +: 8]   = weight - (weight >> 2);
+          result.word[W_WINDOW_LSB +: 8]   = window - (window >> 2);
+        end
+
+        FB_PROBE: begin
+          result.word[W_SRTT_LSB +: 16] = srtt_average;
+          result.word[W_PROBE_BIT]      = 1'b0;
+          result.excess                 = 8'd0;
+        end
+
+        default: begin
+          result.word[W_INFLIGHT_LSB +: 8] = inflight_left;
+          result.word[W_WEIGHT_LSB +: 8]   = weight > 8'd1 ? weight >> 1 : 8'd1;
+          result.word[W_WINDOW_LSB +: 8]   = window > 8'd1 ? window >> 1 : 8'd1;
+        end
+      endcase
+    end
+
+    result.eligible = result.word[W_INFLIGHT_LSB +: 8] < result.word[W_WINDOW_LSB +: 8];
+    result.changed  = (inflight < window) != result.eligible;
+    return result;
+  endfunction
 
   // ==========================================================================
   // R: present the row
@@ -209,12 +334,20 @@ module hoolock_state_unit
   end
 
   logic                 s_last_row;
-  logic [STATE_W-1:0]   s_word    [PATHS];
-  logic [PRODUCT_W-1:0] s_product [PATHS];
-  logic [PRODUCT_W-1:0] s_merge_product;
-  logic [7:0]           u_new_weight;
+  logic [STATE_W-1:0]   s_word     [PATHS];
+  logic [PRODUCT_W-1:0] s_product  [PATHS];
+  logic [PATHS-1:0]     s_eligible;
+  logic [3:0][17:0]     s_multiple;
+  logic [PRODUCT_W-1:0] s_fill_product;
+  logic                 s_ahead_row;
 
   assign s_last_row = last_valid && last_row == s_row;
+
+  // Draw multiples
+  assign s_multiple[0] = '0;
+  assign s_multiple[1] = 18'(s_value);
+  assign s_multiple[2] = 18'(s_value) << 1;
+  assign s_multiple[3] = 18'(s_value) + (18'(s_value) << 1);
 
   for (genvar i = 0; i < PATHS; i++) begin : g_s_word
     logic [STATE_W-1:0] default_word;
@@ -231,12 +364,17 @@ module hoolock_state_unit
       end
     end
 
-    assign s_product[i] = PRODUCT_W'(s_value) * PRODUCT_W'(s_word[i][W_WEIGHT_LSB +: 8]);
+    assign s_product[i]  = multiply(s_multiple, s_word[i][W_WEIGHT_LSB +: 8]);
+    assign s_eligible[i] = s_word[i][W_INFLIGHT_LSB +: 8] < s_word[i][W_WINDOW_LSB +: 8];
   end
 
-  // The word that P merges has its weight from U in this cycle, so its
-  // product is formed here to keep the multiplier out of P.
-  assign s_merge_product = PRODUCT_W'(s_value) * PRODUCT_W'(u_new_weight);
+  // The operation now in U is the record that P merges next. When it fills
+  // this row, P picks on its default weight, so the product is formed here
+  // from U's registered default row.
+  assign s_fill_product = multiply(s_multiple, u_word[0][W_WEIGHT_LSB +: 8]);
+
+  // Row compare for the merge in P
+  assign s_ahead_row = ~s_alloc && u_row == s_row;
 
   // ==========================================================================
   // P: merge the word written one cycle before, candidate picks
@@ -254,9 +392,11 @@ module hoolock_state_unit
   logic [15:0]          p_value;
   logic [7:0]           p_count;
   logic [1:0]           p_fb_kind;
-  logic [STATE_W-1:0]   p_word    [PATHS];
-  logic [PRODUCT_W-1:0] p_product [PATHS];
-  logic [PRODUCT_W-1:0] p_merge_product;
+  logic                 p_ahead_row;
+  logic [STATE_W-1:0]   p_word     [PATHS];
+  logic [PRODUCT_W-1:0] p_product  [PATHS];
+  logic [PATHS-1:0]     p_eligible;
+  logic [PRODUCT_W-1:0] p_fill_product;
 
   hoolock_clock_gate u_p_gate (
     .clk       (clk),
@@ -281,15 +421,16 @@ module hoolock_state_unit
   end
 
   always_ff @(posedge p_clk) begin
-    p_type    <= s_type;
-    p_live    <= s_live;
-    p_alloc   <= s_alloc;
-    p_row     <= s_row;
-    p_path    <= s_path;
-    p_cookie  <= s_cookie;
-    p_value   <= s_value;
-    p_count   <= s_count;
-    p_fb_kind <= s_fb_kind;
+    p_type      <= s_type;
+    p_live      <= s_live;
+    p_alloc     <= s_alloc;
+    p_row       <= s_row;
+    p_path      <= s_path;
+    p_cookie    <= s_cookie;
+    p_value     <= s_value;
+    p_count     <= s_count;
+    p_fb_kind   <= s_fb_kind;
+    p_ahead_row <= s_ahead_row;
   end
 
   always_ff @(posedge p_row_clk) begin
@@ -297,29 +438,33 @@ module hoolock_state_unit
       p_word[i]    <= s_word[i];
       p_product[i] <= s_product[i];
     end
-    p_merge_product <= s_merge_product;
+    p_eligible     <= s_eligible;
+    p_fill_product <= s_fill_product;
   end
 
-  logic                          p_last_row;
-  logic [STATE_W-1:0]            p_merged [PATHS];
-  logic [PATHS-1:0]              eligible;
-  logic [PATHS*8-1:0]            pick_weight;
-  logic [PATHS*PRODUCT_W-1:0]    pick_product;
-  logic [PATHS:0]                candidate_valid;
+  logic                           p_last_row;
+  logic                           p_fill_merge;
+  logic [PATHS-1:0]               p_merge;
+  logic [STATE_W-1:0]             p_merged [PATHS];
+  logic [PATHS-1:0]               eligible;
+  logic [PATHS*8-1:0]             pick_weight;
+  logic [PATHS*PRODUCT_W-1:0]     pick_product;
+  logic [PATHS:0]                 candidate_valid;
   logic [(PATHS+1)*PATH_BITS-1:0] candidate_path;
 
   // An allocating operation keeps its default row
-  assign p_last_row = ~p_alloc && last_valid && last_row == p_row;
+  assign p_last_row   = last_valid & p_ahead_row;
+  assign p_fill_merge = p_last_row & last_fill;
 
+  // The pick keeps the weights read in S unless the record is a fill. The
+  // merged word still carries the new weight to U and the bank.
   for (genvar i = 0; i < PATHS; i++) begin : g_p_word
-    logic merge;
+    assign p_merge[i]  = p_last_row & last_paths[i];
+    assign p_merged[i] = p_merge[i] ? last_merge_word[i] : p_word[i];
+    assign eligible[i] = p_merge[i] ? last_eligible[i] : p_eligible[i];
 
-    assign merge       = p_last_row && (last_fill || last_path == PATH_BITS'(i));
-    assign p_merged[i] = merge ? last_merge_word[i] : p_word[i];
-    assign eligible[i] = p_merged[i][W_INFLIGHT_LSB +: 8] < p_merged[i][W_WINDOW_LSB +: 8];
-
-    assign pick_weight[i*8 +: 8]                = p_merged[i][W_WEIGHT_LSB +: 8];
-    assign pick_product[i*PRODUCT_W +: PRODUCT_W] = (merge && last_reweigh) ? p_merge_product : p_product[i];
+    assign pick_weight[i*8 +: 8]                  = p_fill_merge ? last_word[W_WEIGHT_LSB +: 8] : p_word[i][W_WEIGHT_LSB +: 8];
+    assign pick_product[i*PRODUCT_W +: PRODUCT_W] = p_fill_merge ? p_fill_product : p_product[i];
   end
 
   hoolock_pick u_pick (
@@ -330,6 +475,25 @@ module hoolock_state_unit
     .candidate_path  (candidate_path)
   );
 
+  // Updates that do not depend on the operation one ahead
+  logic [7:0]         p_inflight_next [PATHS];
+  logic [PATHS-1:0]   p_becomes_full;
+  logic [STATE_W-1:0] p_target;
+  update_t            p_update;
+  logic               p_row_ahead;
+
+  for (genvar i = 0; i < PATHS; i++) begin : g_p_increment
+    assign p_inflight_next[i] = p_merged[i][W_INFLIGHT_LSB +: 8] + 8'd1;
+    assign p_becomes_full[i]  = p_inflight_next[i] == p_merged[i][W_WINDOW_LSB +: 8];
+  end
+
+  assign p_target = p_merged[p_path];
+  assign p_update = update(p_target, p_type == OP_PROBE, p_fb_kind, p_count, p_value,
+                           cfg_max_weight, cfg_max_window);
+
+  // Row compare for the bypass in U
+  assign p_row_ahead = ~p_alloc && u_row == p_row;
+
   // ==========================================================================
   // U: bypass, choose the pick, update and write
   // ==========================================================================
@@ -339,15 +503,17 @@ module hoolock_state_unit
   logic                 u_valid;
   logic [1:0]           u_type;
   logic                 u_live;
-  logic                 u_alloc;
   logic [PATH_BITS-1:0] u_path;
   logic [19:0]          u_cookie;
   logic [15:0]          u_sample;
   logic [7:0]           u_count;
   logic [1:0]           u_fb_kind;
-  logic [STATE_W-1:0]   u_word [PATHS];
+  logic                 u_ahead_row;
   logic [PATHS:0]       u_candidate_valid;
   logic [PATH_BITS-1:0] u_candidate_path [PATHS+1];
+  logic [7:0]           u_inflight_next  [PATHS];
+  logic [PATHS-1:0]     u_becomes_full;
+  update_t              u_update;
 
   hoolock_clock_gate u_u_gate (
     .clk       (clk),
@@ -372,25 +538,29 @@ module hoolock_state_unit
   end
 
   always_ff @(posedge u_clk) begin
-    u_type    <= p_type;
-    u_live    <= p_live;
-    u_alloc   <= p_alloc;
-    u_row     <= p_row;
-    u_path    <= p_path;
-    u_cookie  <= p_cookie;
-    u_sample  <= p_value;
-    u_count   <= p_count;
-    u_fb_kind <= p_fb_kind;
+    u_type      <= p_type;
+    u_live      <= p_live;
+    u_alloc     <= p_alloc;
+    u_row       <= p_row;
+    u_path      <= p_path;
+    u_cookie    <= p_cookie;
+    u_sample    <= p_value;
+    u_count     <= p_count;
+    u_fb_kind   <= p_fb_kind;
+    u_ahead_row <= p_row_ahead;
   end
 
   always_ff @(posedge u_row_clk) begin
     for (int i = 0; i < PATHS; i++) begin
-      u_word[i] <= p_merged[i];
+      u_word[i]          <= p_merged[i];
+      u_inflight_next[i] <= p_inflight_next[i];
     end
     for (int k = 0; k <= PATHS; k++) begin
       u_candidate_path[k] <= candidate_path[k*PATH_BITS +: PATH_BITS];
     end
     u_candidate_valid <= candidate_valid;
+    u_becomes_full    <= p_becomes_full;
+    u_update          <= p_update;
   end
 
   logic is_desc;
@@ -406,27 +576,7 @@ module hoolock_state_unit
 
   // The operation behind a fill is at least two cycles behind it, so the
   // record here is never a fill of the same row.
-  assign same_row = ~u_alloc && last_valid && last_row == u_row;
-
-  // Word updates that do not wait for the pick
-  logic [STATE_W-1:0] old_word  [PATHS];
-  logic [STATE_W-1:0] inc_word  [PATHS];
-  logic [STATE_W-1:0] fill_word [PATHS];
-  logic [PATHS-1:0]   becomes_full;
-
-  for (genvar i = 0; i < PATHS; i++) begin : g_u_word
-    logic [7:0] inflight;
-
-    assign old_word[i] = (same_row && last_path == PATH_BITS'(i)) ? last_word : u_word[i];
-    assign inflight    = old_word[i][W_INFLIGHT_LSB +: 8];
-
-    always_comb begin
-      inc_word[i] = old_word[i];
-      inc_word[i][W_INFLIGHT_LSB +: 8] = inflight + 8'd1;
-    end
-
-    assign becomes_full[i] = inflight + 8'd1 == old_word[i][W_WINDOW_LSB +: 8];
-  end
+  assign same_row = last_valid & u_ahead_row;
 
   // Pick, with the candidate of the path that the operation ahead changed
   logic                 pick_valid;
@@ -437,101 +587,53 @@ module hoolock_state_unit
   assign pick_valid  = use_changed ? u_candidate_valid[{1'b0, last_path}] : u_candidate_valid[BASE];
   assign pick        = use_changed ? u_candidate_path[{1'b0, last_path}] : u_candidate_path[BASE];
 
+  // Selection word, from the word written one cycle before on a path match
+  logic [STATE_W-1:0] inc_word;
+  logic [7:0]         last_inflight_next;
+  logic               last_becomes_full;
+  logic               pick_ahead;
+  logic               pick_full;
+
+  assign last_inflight_next = last_word[W_INFLIGHT_LSB +: 8] + 8'd1;
+  assign last_becomes_full  = last_inflight_next == last_word[W_WINDOW_LSB +: 8];
+  assign pick_ahead         = same_row && last_path == pick;
+
+  always_comb begin
+    if (pick_ahead) begin
+      inc_word                         = last_word;
+      inc_word[W_INFLIGHT_LSB +: 8]    = last_inflight_next;
+    end else begin
+      inc_word                         = u_word[pick];
+      inc_word[W_INFLIGHT_LSB +: 8]    = u_inflight_next[pick];
+    end
+  end
+
+  assign pick_full = pick_ahead ? last_becomes_full : u_becomes_full[pick];
+
+  // Feedback and probe word, redone on the bypassed word on a path match
+  logic    target_ahead;
+  update_t ahead_update;
+  update_t target_update;
+  logic    target_probe;
+
+  assign target_ahead  = same_row && last_path == u_path;
+  assign ahead_update  = update(last_word, u_type == OP_PROBE, u_fb_kind, u_count, u_sample,
+                                cfg_max_weight, cfg_max_window);
+  assign target_update = target_ahead ? ahead_update : u_update;
+  assign target_probe  = target_ahead ? last_word[W_PROBE_BIT] : u_word[u_path][W_PROBE_BIT];
+
+  // Default row of a fill
+  logic [STATE_W-1:0] fill_word [PATHS];
+  logic [PATHS-1:0]   fill_eligible;
+
   for (genvar i = 0; i < PATHS; i++) begin : g_fill_word
     always_comb begin
       fill_word[i] = u_word[i];
       fill_word[i][W_INFLIGHT_LSB +: 8] = pick == PATH_BITS'(i) ? 8'd1 : 8'd0;
     end
+
+    assign fill_eligible[i] = pick != PATH_BITS'(i) || u_word[i][W_WINDOW_LSB +: 8] > 8'd1;
   end
-
-  // ==========================================================================
-  // Feedback and probe update
-  // ==========================================================================
-
-  logic [STATE_W-1:0] target_word;
-  logic [STATE_W-1:0] feedback_word;
-  logic [STATE_W-1:0] probe_word;
-  logic [7:0]         excess_count;
-  logic               changes_eligibility;
-
-  assign target_word = old_word[u_path];
-
-  always_comb begin
-    logic [7:0]  weight;
-    logic [7:0]  inflight;
-    logic [7:0]  window;
-    logic [15:0] srtt;
-    logic [7:0]  ecn;
-    logic [7:0]  inflight_left;
-    logic [15:0] srtt_average;
-    logic [7:0]  ecn_decayed;
-    logic [8:0]  ecn_marked;
-
-    weight   = target_word[W_WEIGHT_LSB +: 8];
-    inflight = target_word[W_INFLIGHT_LSB +: 8];
-    window   = target_word[W_WINDOW_LSB +: 8];
-    srtt     = target_word[W_SRTT_LSB +: 16];
-    ecn      = target_word[W_ECN_LSB +: 8];
-
-    // Decrements saturate at zero and the rest is counted
-    if (u_count > inflight) begin
-      inflight_left = 8'd0;
-      excess_count  = u_count - inflight;
-    end else begin
-      inflight_left = inflight - u_count;
-      excess_count  = 8'd0;
-    end
-
-    srtt_average = srtt - (srtt >> 3) + (u_sample >> 3);
-    ecn_decayed  = ecn - (ecn >> 4);
-    ecn_marked   = {1'b0, ecn_decayed} + 9'd16;
-
-    feedback_word = target_word;
-
-    case (u_fb_kind)
-      FB_ACK: begin
-        feedback_word[W_INFLIGHT_LSB +: 8] = inflight_left;
-        feedback_word[W_SRTT_LSB +: 16]    = srtt_average;
-        feedback_word[W_ECN_LSB +: 8]      = ecn_decayed;
-        if (weight < cfg_max_weight) begin
-          feedback_word[W_WEIGHT_LSB +: 8] = weight + 8'd1;
-        end
-        if (window < cfg_max_window) begin
-          feedback_word[W_WINDOW_LSB +: 8] = window + 8'd1;
-        end
-      end
-
-      FB_ECN: begin
-        feedback_word[W_INFLIGHT_LSB +: 8] = inflight_left;
-        feedback_word[W_ECN_LSB +: 8]      = ecn_marked[8] ? 8'hFF : ecn_marked[7:0];
-        feedback_word[W_WEIGHT_LSB +: 8]   = weight - (weight >> 2);
-        feedback_word[W_WINDOW_LSB +: 8]   = window - (window >> 2);
-      end
-
-      FB_PROBE: begin
-        feedback_word[W_SRTT_LSB +: 16] = srtt_average;
-        feedback_word[W_PROBE_BIT]      = 1'b0;
-        excess_count                    = 8'd0;
-      end
-
-      default: begin
-        feedback_word[W_INFLIGHT_LSB +: 8] = inflight_left;
-        feedback_word[W_WEIGHT_LSB +: 8]   = weight > 8'd1 ? weight >> 1 : 8'd1;
-        feedback_word[W_WINDOW_LSB +: 8]   = window > 8'd1 ? window >> 1 : 8'd1;
-      end
-    endcase
-
-    changes_eligibility = (inflight < window) !=
-                          (feedback_word[W_INFLIGHT_LSB +: 8] < feedback_word[W_WINDOW_LSB +: 8]);
-  end
-
-  // A visit sets a missing probe, or clears one that a full walk left
-  always_comb begin
-    probe_word = target_word;
-    probe_word[W_PROBE_BIT] = ~target_word[W_PROBE_BIT];
-  end
-
-  assign u_new_weight = u_alloc ? u_word[0][W_WEIGHT_LSB +: 8] : feedback_word[W_WEIGHT_LSB +: 8];
 
   // ==========================================================================
   // Bank write
@@ -540,19 +642,15 @@ module hoolock_state_unit
   logic                 write_any;
   logic [PATH_BITS-1:0] write_path;
   logic [STATE_W-1:0]   single_word;
+  logic                 single_eligible;
 
   assign write_any  = u_live && (is_feedback || is_probe || (is_desc && pick_valid));
   assign write_path = is_desc ? pick : u_path;
 
-  always_comb begin
-    if (is_desc) begin
-      single_word = inc_word[pick];
-    end else if (is_feedback) begin
-      single_word = feedback_word;
-    end else begin
-      single_word = probe_word;
-    end
-  end
+  // A selection only picks an eligible path, so its path stays eligible
+  // unless the increment fills it.
+  assign single_word     = is_desc ? inc_word : target_update.word;
+  assign single_eligible = is_desc ? ~pick_full : target_update.eligible;
 
   for (genvar i = 0; i < PATHS; i++) begin : g_write
     assign bank_write[i]      = write_any && (u_alloc || write_path == PATH_BITS'(i));
@@ -577,12 +675,13 @@ module hoolock_state_unit
   end
 
   always_ff @(posedge last_clk) begin
-    last_row     <= u_row;
-    last_fill    <= u_alloc;
-    last_path    <= write_path;
-    last_word    <= u_alloc ? u_word[0] : single_word;
-    last_reweigh <= u_alloc | is_feedback;
-    last_changed <= ~u_alloc & (is_desc ? becomes_full[pick] : is_feedback & changes_eligibility);
+    last_row      <= u_row;
+    last_fill     <= u_alloc;
+    last_path     <= write_path;
+    last_paths    <= u_alloc ? '1 : PATHS'(1) << write_path;
+    last_eligible <= u_alloc ? fill_eligible : {PATHS{single_eligible}};
+    last_word     <= u_alloc ? u_word[0] : single_word;
+    last_changed  <= ~u_alloc & (is_desc ? pick_full : is_feedback & target_update.changed);
   end
 
   // ==========================================================================
@@ -591,7 +690,7 @@ module hoolock_state_unit
 
   logic probe_emit;
 
-  assign probe_emit = u_live & ~target_word[W_PROBE_BIT];
+  assign probe_emit = u_live & ~target_probe;
 
   always_comb begin
     out_kind      = SEL_PROBE;
@@ -621,9 +720,9 @@ module hoolock_state_unit
 
   assign count_selection  = is_desc & u_live & pick_valid;
   assign count_no_path    = is_desc & u_live & ~pick_valid;
-  assign count_excess     = is_feedback & u_live & excess_count != 8'd0;
-  assign excess           = excess_count;
+  assign count_excess     = is_feedback & u_live & target_update.excess != 8'd0;
+  assign excess           = target_update.excess;
   assign count_probe_sent = is_probe & probe_emit;
-  assign count_probe_lost = is_probe & u_live & target_word[W_PROBE_BIT];
+  assign count_probe_lost = is_probe & u_live & target_probe;
 
 endmodule

@@ -5,7 +5,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads="${THREADS:-8}"
 passed=0
 failed=0
 failures=()
@@ -16,26 +15,39 @@ step() {
     echo "=== $name: $*"
     local start=$SECONDS
     if "$@"; then
-        passed=$((passed + 1))
         echo "=== $name: pass ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
         echo "=== $name: FAIL ($((SECONDS - start)) s)"
+        return 1
     fi
 }
 
 # ----------------------------------------------------------------------------
-# Function
+# Function and flow, side by side
 # ----------------------------------------------------------------------------
 
-step function make mutants THREADS="$threads"
+# The bench build is mostly one long compile, so the flow runs beside it.
+mkdir -p build/ci
+step function make mutants THREADS=4 > build/ci/function.log 2>&1 &
+function_pid=$!
+step flow make flow-ci flow-check-faults NUM_CORES=8 > build/ci/flow.log 2>&1 &
+flow_pid=$!
 
-# ----------------------------------------------------------------------------
-# Flow through global placement
-# ----------------------------------------------------------------------------
+wait $function_pid
+function_status=$?
+wait $flow_pid
+flow_status=$?
 
-step flow make flow-ci THREADS="$threads"
+cat build/ci/function.log build/ci/flow.log
+for status in $function_status $flow_status; do
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+[ "$function_status" -eq 0 ] || failures+=("function")
+[ "$flow_status" -eq 0 ] || failures+=("flow")
 
 # ----------------------------------------------------------------------------
 # Tally
