@@ -14,6 +14,7 @@ module hoolock_arbiter
   // sources
   input  logic                 head_valid,
   input  logic                 head_is_feedback,
+  input  logic [SET_BITS-1:0]  head_set,
   input  logic [91:0]          head_data,
   output logic                 pop,
   input  logic                 cat_wr_valid,
@@ -58,7 +59,9 @@ module hoolock_arbiter
   logic       catalog_pending;
   logic       catalog_force;
   logic       queue_can_enter;
+  logic       queue_choice;
   logic       queue_issue;
+  logic       scan_choice;
   logic       catalog_issue;
 
   // ==========================================================================
@@ -84,9 +87,11 @@ module hoolock_arbiter
   assign catalog_force   = catalog_pending && catalog_wait == CATALOG_PATIENCE;
 
   assign queue_can_enter = running & head_valid & (head_is_feedback | credit_free);
-  assign queue_issue     = queue_can_enter & ~fill_hold & ~catalog_force;
+  assign queue_choice    = queue_can_enter & ~catalog_force;
+  assign scan_choice     = scan_due & credit_free & ~queue_can_enter & ~catalog_pending;
+  assign queue_issue     = queue_choice & ~fill_hold;
   assign catalog_issue   = catalog_pending & ~fill_hold & (catalog_force | ~queue_can_enter);
-  assign scan_issue      = scan_due & credit_free & ~fill_hold & ~queue_can_enter & ~catalog_pending;
+  assign scan_issue      = scan_choice & ~fill_hold;
 
   assign pop          = queue_issue;
   assign lfsr_advance = queue_issue & ~head_is_feedback;
@@ -115,12 +120,16 @@ module hoolock_arbiter
   // Operation fields
   // ==========================================================================
 
+  // The fields follow the choice before the fill hold. Nothing is issued
+  // during a hold and the fill addresses the tags itself, so the late tag
+  // compare stays off the field muxes.
+
   assign a_valid     = queue_issue | catalog_issue | scan_issue;
   assign a_read_tags = queue_issue | scan_issue;
 
   always_comb begin
     a_type     = OP_CATALOG;
-    a_set      = head_data[SET_BITS-1:0];
+    a_set      = head_set;
     a_way      = head_data[6:5];
     a_path     = head_data[4:2];
     a_tag      = head_data[D_KEY_LSB+5 +: TAG_BITS];
@@ -131,14 +140,13 @@ module hoolock_arbiter
     a_fb_kind  = head_data[F_KIND_LSB +: 2];
     a_no_alloc = head_data[D_NOALLOC_BIT];
 
-    if (queue_issue && !head_is_feedback) begin
+    if (queue_choice && !head_is_feedback) begin
       a_type = OP_DESC;
-    end else if (queue_issue) begin
+    end else if (queue_choice) begin
       a_type  = OP_FEEDBACK;
-      a_set   = head_data[11:7];
       a_tag   = {21'd0, head_data[F_CHECK_LSB +: 24]};
       a_value = head_data[F_VALUE_LSB +: 16];
-    end else if (scan_issue) begin
+    end else if (scan_choice) begin
       a_type = OP_PROBE;
       a_set  = scan_row[ROW_BITS-1:WAY_BITS];
       a_way  = scan_row[WAY_BITS-1:0];

@@ -45,6 +45,7 @@ module hoolock_core
 
   logic        head_valid;
   logic        head_is_feedback;
+  logic [4:0]  head_set;
   logic [91:0] head_data;
   logic        pop;
 
@@ -61,6 +62,7 @@ module hoolock_core
     .fb_data          (fb_data),
     .head_valid       (head_valid),
     .head_is_feedback (head_is_feedback),
+    .head_set         (head_set),
     .head_data        (head_data),
     .pop              (pop)
   );
@@ -99,6 +101,7 @@ module hoolock_core
     .core_running     (core_running),
     .head_valid       (head_valid),
     .head_is_feedback (head_is_feedback),
+    .head_set         (head_set),
     .head_data        (head_data),
     .pop              (pop),
     .cat_wr_valid     (cat_wr_valid),

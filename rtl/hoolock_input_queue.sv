@@ -22,6 +22,7 @@ module hoolock_input_queue
 
   output logic              head_valid,
   output logic              head_is_feedback,
+  output logic [4:0]        head_set,
   output logic [91:0]       head_data,
   input  logic              pop
 );
@@ -31,7 +32,7 @@ module hoolock_input_queue
   // ==========================================================================
 
   localparam int DEPTH   = 4;
-  localparam int ENTRY_W = 93;
+  localparam int ENTRY_W = 98;
 
   logic [ENTRY_W-1:0] entry [DEPTH];
   logic [1:0]         read_ptr;
@@ -49,9 +50,11 @@ module hoolock_input_queue
   assign push_feedback  = fb_valid & ready;
   assign push_desc      = desc_valid & ready;
   assign desc_slot      = write_ptr + {1'b0, push_feedback};
-  assign feedback_entry = {1'b1, 32'd0, fb_data[59:0]};
-  assign desc_entry     = {1'b0, desc_data[91:0]};
+  assign feedback_entry = {1'b1, fb_data[11:7], 32'd0, fb_data[59:0]};
+  assign desc_entry     = {1'b0, desc_data[4:0], desc_data[91:0]};
 
+  // Each entry keeps its set index beside the data, so the tag address
+  // does not wait for the head's type.
   // Feedback first on a shared edge
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic entry_clk;
@@ -101,6 +104,7 @@ module hoolock_input_queue
   assign fb_ready         = ready;
   assign head_valid       = count != 3'd0;
   assign head_is_feedback = entry[read_ptr][ENTRY_W-1];
+  assign head_set         = entry[read_ptr][96:92];
   assign head_data        = entry[read_ptr][91:0];
 
 endmodule

@@ -128,13 +128,30 @@ module hoolock_output_queue
 
   // A credit is held from entry into the pipeline until the word leaves,
   // or until a probe visit finds nothing to send.
+  // The three counts are formed from the register, and the late take and
+  // pop only select one of them.
   logic [COUNT_W-1:0] credits_used;
+  logic [COUNT_W-1:0] credits_more;
+  logic [COUNT_W-1:0] credits_less;
+  logic [COUNT_W-1:0] credits_less_two;
+  logic [1:0]         credits_back;
+
+  assign credits_more     = credits_used + 1'b1;
+  assign credits_less     = credits_used - 1'b1;
+  assign credits_less_two = credits_used - COUNT_W'(2);
+  assign credits_back     = {1'b0, pop} + {1'b0, credit_release};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits_used <= '0;
     end else begin
-      credits_used <= credits_used + COUNT_W'(credit_take) - COUNT_W'(pop) - COUNT_W'(credit_release);
+      case ({credit_take, credits_back})
+        3'b100:  credits_used <= credits_more;
+        3'b001:  credits_used <= credits_less;
+        3'b010:  credits_used <= credits_less_two;
+        3'b110:  credits_used <= credits_less;
+        default: credits_used <= credits_used;
+      endcase
     end
   end
 

@@ -6,13 +6,18 @@ module hoolock_pick
   import hoolock_pkg::*;
 (
   input  logic [PATHS-1:0]               eligible,
+  input  logic [PATHS-1:0]               flip,
   input  logic [PATHS*8-1:0]             weight,
   input  logic [PATHS*24-1:0]            product,
   output logic [PATHS:0]                 candidate_valid,
   output logic [(PATHS+1)*PATH_BITS-1:0] candidate_path
 );
 
-  // Candidate k < PATHS has path k's eligibility inverted, PATHS is the base.
+  // The picks use the mask eligible ^ flip, where flip has at most one bit
+  // set. Candidate k < PATHS also has path k inverted, PATHS is the base.
+  // The sums are formed on the registered mask, and the two inversions join
+  // the last compressor levels as signed operands, so the late flip steers
+  // only those operands.
   // 65536 x prefix > sum is tested as prefix > sum / 65536, which is exact
   // because the left side is a multiple of 65536.
   localparam int SUM_W     = 27;
@@ -32,8 +37,7 @@ module hoolock_pick
     return result;
   endfunction
 
-  // Eight operands to two in four compressor levels. No carry is lost at
-  // SUM_W bits, because every partial value is at most the total.
+  // Eight operands to two in four compressor levels
   function automatic logic [1:0][SUM_W-1:0] reduce(input operands_t operand);
     logic [1:0][SUM_W-1:0] first;
     logic [1:0][SUM_W-1:0] second;
@@ -54,67 +58,126 @@ module hoolock_pick
     return sixth;
   endfunction
 
-  logic [PATHS-1:0]    mask        [PATHS+1];
-  logic [PREFIX_W-1:0] threshold   [PATHS+1];
-  logic [PREFIX_W-1:0] prefix      [PATHS+1][PATHS];
-  logic [PREFIX_W-1:0] tree_prefix [PATHS+1][PATHS];
-  logic [PATHS-1:0]    above       [PATHS+1];
+  // Adds a signed operand to two rows. A negative operand is given as its
+  // complement, and the missing one enters at bit 0 of the carry row, which
+  // the compressor always leaves clear.
+  function automatic logic [1:0][SUM_W-1:0] correct(input logic [1:0][SUM_W-1:0] rows,
+                                                   input logic [SUM_W-1:0]      operand,
+                                                   input logic                  negative);
+    logic [1:0][SUM_W-1:0] result;
+    result       = compress(rows[0], rows[1], operand);
+    result[1][0] = negative;
+    return result;
+  endfunction
+
+  // Sums wrap at SUM_W and PREFIX_W bits. Every final value is a masked sum,
+  // which fits, so the wrap cancels.
+  logic [PATHS-1:0]      mask;
+  logic [PATHS-1:0]      inverted;
+  logic                  flip_negative;
+  logic [SUM_W-1:0]      flip_product;
+  logic [SUM_W-1:0]      flip_weight;
+  logic [SUM_W-1:0]      path_product [PATHS];
+  logic [SUM_W-1:0]      path_weight  [PATHS];
+  logic [1:0][SUM_W-1:0] base_sum;
+  logic [1:0][SUM_W-1:0] mask_sum;
+  logic [1:0][SUM_W-1:0] sum          [PATHS+1];
+  logic [1:0][SUM_W-1:0] base_prefix  [PATHS];
+  logic [1:0][SUM_W-1:0] flip_prefix  [PATHS];
+  logic [PREFIX_W-1:0]   threshold    [PATHS+1];
+  logic [PREFIX_W-1:0]   mask_prefix  [PATHS];
+  logic [PREFIX_W-1:0]   prefix       [PATHS+1][PATHS];
+  logic [PATHS-1:0]      above        [PATHS+1];
 
   // ==========================================================================
-  // Candidate masks
+  // Inversions
   // ==========================================================================
 
-  assign mask[BASE] = eligible;
+  // A path leaving the mask is subtracted, a path joining it is added
+  assign mask          = eligible ^ flip;
+  assign inverted      = eligible & flip;
+  assign flip_negative = |inverted;
 
-  for (genvar k = 0; k < PATHS; k++) begin : g_mask
-    assign mask[k] = eligible ^ (PATHS'(1) << k);
+  always_comb begin
+    flip_product = '0;
+    flip_weight  = '0;
+    for (int j = 0; j < PATHS; j++) begin
+      if (flip[j]) begin
+        flip_product = SUM_W'(product[j*PRODUCT_W +: PRODUCT_W]);
+        flip_weight  = SUM_W'(weight[j*8 +: 8]);
+      end
+    end
+    if (flip_negative) begin
+      flip_product = ~flip_product;
+      flip_weight  = ~flip_weight;
+    end
+  end
+
+  for (genvar k = 0; k < PATHS; k++) begin : g_path_operand
+    assign path_product[k] = mask[k] ? ~SUM_W'(product[k*PRODUCT_W +: PRODUCT_W]) : SUM_W'(product[k*PRODUCT_W +: PRODUCT_W]);
+    assign path_weight[k]  = mask[k] ? ~SUM_W'(weight[k*8 +: 8]) : SUM_W'(weight[k*8 +: 8]);
   end
 
   // ==========================================================================
   // Thresholds
   // ==========================================================================
 
+  operands_t sum_operand;
+
+  for (genvar j = 0; j < PATHS; j++) begin : g_sum_operand
+    assign sum_operand[j] = eligible[j] ? SUM_W'(product[j*PRODUCT_W +: PRODUCT_W]) : '0;
+  end
+
+  assign base_sum  = reduce(sum_operand);
+  assign mask_sum  = correct(base_sum, flip_product, flip_negative);
+  assign sum[BASE] = mask_sum;
+
+  for (genvar k = 0; k < PATHS; k++) begin : g_sum
+    assign sum[k] = correct(mask_sum, path_product[k], mask[k]);
+  end
+
   // The low 16 bits of the final add only produce a carry, which is a
   // compare of one row against the complement of the other.
   for (genvar k = 0; k <= PATHS; k++) begin : g_threshold
-    operands_t             operand;
-    logic [1:0][SUM_W-1:0] rows;
-    logic                  carry;
+    logic carry;
 
-    for (genvar j = 0; j < PATHS; j++) begin : g_operand
-      assign operand[j] = mask[k][j] ? SUM_W'(product[j*PRODUCT_W +: PRODUCT_W]) : '0;
-    end
-
-    assign rows         = reduce(operand);
-    assign carry        = rows[0][15:0] > ~rows[1][15:0];
-    assign threshold[k] = rows[0][SUM_W-1:16] + rows[1][SUM_W-1:16] + PREFIX_W'(carry);
+    assign carry        = sum[k][0][15:0] > ~sum[k][1][15:0];
+    assign threshold[k] = sum[k][0][SUM_W-1:16] + sum[k][1][SUM_W-1:16] + PREFIX_W'(carry);
   end
 
   // ==========================================================================
   // Prefix sums
   // ==========================================================================
 
-  // Below position k the inverted candidate has the base prefix, so only the
-  // positions from k up get their own trees.
-  for (genvar k = 0; k <= PATHS; k++) begin : g_prefix
+  for (genvar i = 0; i < PATHS; i++) begin : g_base_prefix
+    operands_t operand;
+    logic      flip_below;
+
+    for (genvar j = 0; j < PATHS; j++) begin : g_operand
+      if (j <= i) begin : g_used
+        assign operand[j] = eligible[j] ? SUM_W'(weight[j*8 +: 8]) : '0;
+      end else begin : g_unused
+        assign operand[j] = '0;
+      end
+    end
+
+    assign flip_below     = |flip[i:0];
+    assign base_prefix[i] = reduce(operand);
+    assign flip_prefix[i] = correct(base_prefix[i], flip_below ? flip_weight : '0, flip_negative & flip_below);
+    assign mask_prefix[i]  = PREFIX_W'(flip_prefix[i][0] + flip_prefix[i][1]);
+    assign prefix[BASE][i] = mask_prefix[i];
+  end
+
+  // Below position k the inverted candidate has the base prefix
+  for (genvar k = 0; k < PATHS; k++) begin : g_prefix
     for (genvar i = 0; i < PATHS; i++) begin : g_position
-      if (k < BASE && i < k) begin : g_shared
-        assign prefix[k][i] = tree_prefix[BASE][i];
+      if (i < k) begin : g_shared
+        assign prefix[k][i] = mask_prefix[i];
       end else begin : g_own
-        operands_t             operand;
         logic [1:0][SUM_W-1:0] rows;
 
-        for (genvar j = 0; j < PATHS; j++) begin : g_operand
-          if (j <= i) begin : g_used
-            assign operand[j] = mask[k][j] ? SUM_W'(weight[j*8 +: 8]) : '0;
-          end else begin : g_unused
-            assign operand[j] = '0;
-          end
-        end
-
-        assign rows              = reduce(operand);
-        assign tree_prefix[k][i] = PREFIX_W'(rows[0] + rows[1]);
-        assign prefix[k][i]      = tree_prefix[k][i];
+        assign rows         = correct(flip_prefix[i], path_weight[k], mask[k]);
+        assign prefix[k][i] = PREFIX_W'(rows[0] + rows[1]);
       end
     end
   end

@@ -16,16 +16,31 @@ module hoolock_scanner
 );
 
   logic [15:0]                   elapsed;
+  logic [15:0]                   elapsed_step;
+  logic [15:0]                   elapsed_next;
+  logic                          reached;
   logic [ROW_BITS+PATH_BITS-1:0] pair;
 
   // Cycles since the last visit, or since the core started
+  assign elapsed_step = running && elapsed != 16'hFFFF ? elapsed + 16'd1 : elapsed;
+  assign elapsed_next = issue ? 16'd1 : elapsed_step;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       elapsed <= '0;
-    end else if (issue) begin
-      elapsed <= 16'd1;
-    end else if (running && elapsed != 16'hFFFF) begin
-      elapsed <= elapsed + 16'd1;
+    end else begin
+      elapsed <= elapsed_next;
+    end
+  end
+
+  // The gap compare is made one cycle ahead on the next count, so a new
+  // PROBE_GAP is seen one cycle after it reaches the core. The compare
+  // would otherwise sit in front of the tag macro address.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reached <= 1'b0;
+    end else begin
+      reached <= issue ? probe_gap == 16'd1 : probe_gap != 16'd0 && elapsed_step >= probe_gap;
     end
   end
 
@@ -38,7 +53,7 @@ module hoolock_scanner
     end
   end
 
-  assign due  = running && probe_gap != 16'd0 && elapsed >= probe_gap;
+  assign due  = running & reached;
   assign row  = pair[ROW_BITS+PATH_BITS-1:PATH_BITS];
   assign path = pair[PATH_BITS-1:0];
 

@@ -338,7 +338,6 @@ module hoolock_state_unit
   logic [PRODUCT_W-1:0] s_product  [PATHS];
   logic [PATHS-1:0]     s_eligible;
   logic [3:0][17:0]     s_multiple;
-  logic [PRODUCT_W-1:0] s_fill_product;
   logic                 s_ahead_row;
 
   assign s_last_row = last_valid && last_row == s_row;
@@ -368,11 +367,6 @@ module hoolock_state_unit
     assign s_eligible[i] = s_word[i][W_INFLIGHT_LSB +: 8] < s_word[i][W_WINDOW_LSB +: 8];
   end
 
-  // The operation now in U is the record that P merges next. When it fills
-  // this row, P picks on its default weight, so the product is formed here
-  // from U's registered default row.
-  assign s_fill_product = multiply(s_multiple, u_word[0][W_WEIGHT_LSB +: 8]);
-
   // Row compare for the merge in P
   assign s_ahead_row = ~s_alloc && u_row == s_row;
 
@@ -396,7 +390,6 @@ module hoolock_state_unit
   logic [STATE_W-1:0]   p_word     [PATHS];
   logic [PRODUCT_W-1:0] p_product  [PATHS];
   logic [PATHS-1:0]     p_eligible;
-  logic [PRODUCT_W-1:0] p_fill_product;
 
   hoolock_clock_gate u_p_gate (
     .clk       (clk),
@@ -438,17 +431,20 @@ module hoolock_state_unit
       p_word[i]    <= s_word[i];
       p_product[i] <= s_product[i];
     end
-    p_eligible     <= s_eligible;
-    p_fill_product <= s_fill_product;
+    p_eligible <= s_eligible;
   end
 
   logic                           p_last_row;
   logic                           p_fill_merge;
   logic [PATHS-1:0]               p_merge;
   logic [STATE_W-1:0]             p_merged [PATHS];
-  logic [PATHS-1:0]               eligible;
+  logic [PATHS-1:0]               flip;
   logic [PATHS*8-1:0]             pick_weight;
   logic [PATHS*PRODUCT_W-1:0]     pick_product;
+  logic [PATHS:0]                 row_valid;
+  logic [(PATHS+1)*PATH_BITS-1:0] row_path;
+  logic [PATHS:0]                 fill_valid;
+  logic [(PATHS+1)*PATH_BITS-1:0] fill_path;
   logic [PATHS:0]                 candidate_valid;
   logic [(PATHS+1)*PATH_BITS-1:0] candidate_path;
 
@@ -457,28 +453,83 @@ module hoolock_state_unit
   assign p_fill_merge = p_last_row & last_fill;
 
   // The pick keeps the weights read in S unless the record is a fill. The
-  // merged word still carries the new weight to U and the bank.
+  // merged word still carries the new weight to U and the bank. Only the
+  // eligibility of the merged path can differ from S, and it reaches the
+  // pick as a late flip of the registered mask.
   for (genvar i = 0; i < PATHS; i++) begin : g_p_word
     assign p_merge[i]  = p_last_row & last_paths[i];
     assign p_merged[i] = p_merge[i] ? last_merge_word[i] : p_word[i];
-    assign eligible[i] = p_merge[i] ? last_eligible[i] : p_eligible[i];
+    assign flip[i]     = p_merge[i] & ~last_fill & (last_eligible[i] ^ p_eligible[i]);
 
-    assign pick_weight[i*8 +: 8]                  = p_fill_merge ? last_word[W_WEIGHT_LSB +: 8] : p_word[i][W_WEIGHT_LSB +: 8];
-    assign pick_product[i*PRODUCT_W +: PRODUCT_W] = p_fill_merge ? p_fill_product : p_product[i];
+    assign pick_weight[i*8 +: 8]                  = p_word[i][W_WEIGHT_LSB +: 8];
+    assign pick_product[i*PRODUCT_W +: PRODUCT_W] = p_product[i];
   end
 
   hoolock_pick u_pick (
-    .eligible        (eligible),
+    .eligible        (p_eligible),
+    .flip            (flip),
     .weight          (pick_weight),
     .product         (pick_product),
-    .candidate_valid (candidate_valid),
-    .candidate_path  (candidate_path)
+    .candidate_valid (row_valid),
+    .candidate_path  (row_path)
   );
+
+  // Picks after a fill two ahead. Every path then has the default weight w,
+  // so 65536 x w x count > draw x w x total reduces to a compare of the
+  // eligible count with (draw x total) / 65536, and a zero weight picks none.
+  logic fill_weight_zero;
+
+  assign fill_weight_zero = last_word[W_WEIGHT_LSB +: 8] == 8'd0;
+
+  for (genvar k = 0; k <= PATHS; k++) begin : g_fill_pick
+    logic [PATHS-1:0]      mask;
+    logic [PATH_BITS:0]    count [PATHS];
+    logic [PATH_BITS+16:0] scaled;
+    logic [PATH_BITS-1:0]  limit;
+    logic [PATHS-1:0]      above;
+    logic [PATH_BITS-1:0]  first;
+
+    if (k < BASE) begin : g_inverted
+      assign mask = last_eligible ^ (PATHS'(1) << k);
+    end else begin : g_base
+      assign mask = last_eligible;
+    end
+
+    always_comb begin
+      logic [PATH_BITS:0] running;
+      running = '0;
+      for (int i = 0; i < PATHS; i++) begin
+        running  = running + (PATH_BITS+1)'(mask[i]);
+        count[i] = running;
+      end
+    end
+
+    assign scaled = (PATH_BITS+17)'(p_value) * (PATH_BITS+17)'(count[PATHS-1]);
+    assign limit  = PATH_BITS'(scaled >> 16);
+
+    for (genvar i = 0; i < PATHS; i++) begin : g_above
+      assign above[i] = count[i] > (PATH_BITS+1)'(limit);
+    end
+
+    always_comb begin
+      first = '0;
+      for (int i = PATHS - 1; i >= 0; i--) begin
+        if (above[i]) begin
+          first = PATH_BITS'(i);
+        end
+      end
+    end
+
+    assign fill_valid[k]                       = ~fill_weight_zero & above[PATHS-1];
+    assign fill_path[k*PATH_BITS +: PATH_BITS] = first;
+  end
+
+  assign candidate_valid = p_fill_merge ? fill_valid : row_valid;
+  assign candidate_path  = p_fill_merge ? fill_path : row_path;
 
   // Updates that do not depend on the operation one ahead
   logic [7:0]         p_inflight_next [PATHS];
   logic [PATHS-1:0]   p_becomes_full;
-  logic [STATE_W-1:0] p_target;
   update_t            p_update;
   logic               p_row_ahead;
 
@@ -487,9 +538,16 @@ module hoolock_state_unit
     assign p_becomes_full[i]  = p_inflight_next[i] == p_merged[i][W_WINDOW_LSB +: 8];
   end
 
-  assign p_target = p_merged[p_path];
-  assign p_update = update(p_target, p_type == OP_PROBE, p_fb_kind, p_count, p_value,
-                           cfg_max_weight, cfg_max_window);
+  // Both inputs of the update are registered and the row match only picks
+  // the result, to keep the merge select off the update logic.
+  update_t p_read_update;
+  update_t p_merge_update;
+
+  assign p_read_update  = update(p_word[p_path], p_type == OP_PROBE, p_fb_kind, p_count, p_value,
+                                 cfg_max_weight, cfg_max_window);
+  assign p_merge_update = update(last_merge_word[p_path], p_type == OP_PROBE, p_fb_kind, p_count, p_value,
+                                 cfg_max_weight, cfg_max_window);
+  assign p_update       = p_merge[p_path] ? p_merge_update : p_read_update;
 
   // Row compare for the bypass in U
   assign p_row_ahead = ~p_alloc && u_row == p_row;
