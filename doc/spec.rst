@@ -313,9 +313,9 @@ The scanner visits the 1,024 (row, path) pairs in order, path fastest,
 row = pair / 8, path = pair mod 8, starting from pair 0 after a core reset.
 A visit becomes due PROBE_GAP core cycles after the previous visit, or after
 the core starts running (section 4.3). A new PROBE_GAP acts from the cycle
-after the core's copy of the configuration loads. A due visit enters in the first cycle in which no
-operation from the input queue or catalog write enters and the output queue has
-a free credit. PROBE_GAP = 0 stops the scanner.
+after the core's copy of the configuration loads. A due visit enters in the
+first cycle in which no operation from the input queue or catalog write enters
+and the output queue has a free credit. PROBE_GAP = 0 stops the scanner.
 
 A visit to a row whose tag word is not valid does nothing. A visit to a valid
 row whose path has no probe outstanding emits a probe request (kind 2) and sets
