@@ -33,14 +33,14 @@ severity, the fix taken into the specification and what covers it.
      - Nine candidate picks in P (the base pick and one per path with its
        eligibility inverted). The operation ahead records which path changed
        eligibility, and U selects that candidate on a row match.
-     - BENCH_DR1
+     - bench runs test=cases (bypass case) and test=random; make model
    * - DR-2
      - The weighted pick with a multiplier in P needs about 1.42 ns at SS with
        OCV against 1.111 ns.
      - serious
      - The eight products draw x weight are formed in S. P compares prefix
        sums of weights, scaled by 65536, with the masked sum of products.
-     - PLACED_TIMING
+     - placed timing of each run in runs/runs.rst
    * - DR-3
      - A probe request carried no destination bits, so its return failed the
        tag compare, stayed outstanding and the path was never probed again.
@@ -48,14 +48,14 @@ severity, the fix taken into the specification and what covers it.
      - The probe's cookie carries stored tag bits 19:0, a return is compared
        on those 20 bits, and a probe still outstanding after a full walk is
        cleared as lost.
-     - BENCH_DR3
+     - bench run test=probe
    * - DR-4
      - Stale feedback after a refill into the same way decremented inflight
        from 0 to 255, so the path read as full.
      - serious
      - Every in-flight decrement saturates at zero and the excess is counted.
        key_check is 24 bits wide.
-     - BENCH_DR4
+     - bench runs test=cases (feedback case) and test=random
    * - DR-5
      - Toggle handshakes lost or repeated a transfer when only one side was
        reset.
@@ -63,25 +63,25 @@ severity, the fix taken into the specification and what covers it.
      - Four-phase level handshakes, held data without reset loaded only while
        idle, a reset receiver acts again on a request still high, a reset
        sender waits for acknowledge to fall.
-     - MODEL_HANDSHAKE, BENCH_DR5
+     - make model; bench runs test=reset_core, test=reset_ring, test=reset_both
    * - DR-6
      - An allocating descriptor picked from the evicted destination's row and
        its pending writes, and left as no path.
      - moderate
      - An allocating operation uses the default row and ignores every merge
        and the U bypass.
-     - MODEL_PIPELINE, BENCH_DR6
+     - make model; bench run test=cases (evict case)
    * - DR-7
      - Scanner probes touched pLRU and made idle entries look recent.
      - moderate
      - Only descriptors touch pLRU.
-     - BENCH_DR7
+     - bench run test=probe
    * - DR-8
      - Synchronous resets behind closed clock gates never acted.
      - moderate
      - Each domain's reset is ORed into the enable of every gate whose
        registers have a reset.
-     - BENCH_DR8
+     - bench runs test=reset_core and test=reset_ring
    * - DR-9
      - A node leaving reset in mid-frame took byte 3 as a node number and
        could execute a false write.
@@ -89,7 +89,7 @@ severity, the fix taken into the specification and what covers it.
      - A frame is exactly nine valid bytes. A node starts a frame only where
        valid rises, waits for valid low after reset, and executes a write only
        after seeing valid low after the ninth byte.
-     - BENCH_DR9
+     - bench runs test=ring and test=reset_ring
    * - DR-10
      - An early macro clock that met hold at SS failed the macros' 50 ps hold
        at FF.
@@ -102,37 +102,37 @@ severity, the fix taken into the specification and what covers it.
      - moderate
      - Utilization is measured after the swap and the outline is sized from
        it.
-     - FLOORPLAN_CHECK
+     - floorplan check of make flow-ci
    * - DR-12
      - A probe request carries 20 bits of tag in its cookie, but feedback
        compared 24 bits of key_check, so 15 of 16 probe returns were dropped.
      - serious
      - A probe return compares key_check[19:0] with tag bits 19:0.
-     - BENCH_DR3
+     - bench run test=probe
    * - DR-13
      - The effect of each feedback kind on the path word was undefined, so
        count could mean delivered or marked packets.
      - serious
      - A table of each kind's update of every field, with rounding and
        saturation (specification, section 3.5).
-     - BENCH_FEEDBACK
+     - bench runs test=cases (feedback case) and test=random
    * - DR-14
      - An eligible path of weight zero made the pick find no path while the
        no-path rule did not apply.
      - serious
      - Weight and window are at least 1 in every update and default, and a
        written 0 is stored as 1.
-     - BENCH_FEEDBACK
+     - bench runs test=cases (feedback case) and test=random
    * - DR-15
      - A miss with no_alloc had no defined output.
      - moderate
      - It leaves with kind no entry, a zero container and handle, and writes
        no state.
-     - BENCH_DR6
+     - bench run test=cases (evict case)
    * - DR-16
      - A catalog write refused while the core was in reset returned its frame
        unchanged, so software could not see the refusal.
      - moderate
      - Writes replace the status byte too, with DONE, NOT_READY or BAD_ADDR.
        A NOT_READY write has no effect and must be repeated.
-     - BENCH_DR5
+     - bench runs test=ring and test=reset_core

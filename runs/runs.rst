@@ -9,8 +9,8 @@ Hoolock-PSE path selector: runs
 1. Table of runs
 ================
 
-Each run below was made from a clean build folder with ``make flow-ci`` at
-four threads. Slack is setup at the slow corner in mode func with placement
+Each run below was made from a clean build folder with ``make flow-ci`` (run
+place-2 with the ORFS ``place`` target) at the thread count given. Slack is setup at the slow corner in mode func with placement
 parasitics and ideal clocks, and hold is at the same corner. Overflow and DRC
 counts need global and detailed routing, which no run has reached yet.
 
@@ -27,6 +27,7 @@ counts need global and detailed routing, which no run has reached yet.
      - DRC
      - Cells
      - Cell area (um2)
+     - Threads
      - Record
    * - place-1
      - 318dc0c
@@ -38,4 +39,29 @@ counts need global and detailed routing, which no run has reached yet.
      - not run
      - 44,964
      - 6,081.8
+     - 4
      - place-1.rst
+   * - place-2
+     - cef1b51 with ABC_AREA = 1
+     - detailed placement
+     - -0.444
+     - not read
+     - not read
+     - not run
+     - not run
+     - 60,327
+     - 7,539.1
+     - 4
+     - place-2.rst
+   * - place-3
+     - a373529
+     - detailed placement
+     - -0.209
+     - -17.9
+     - -0.010
+     - not run
+     - not run
+     - 59,790
+     - 7,409.7
+     - 8
+     - place-3.rst

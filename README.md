@@ -11,7 +11,7 @@ probe requests in idle slots. Registers are reached over an 8-bit ring on a
 250 MHz clock of its own. The block is the flat level `hoolock_pse` in ASAP7
 with 13 SRAM macros.
 
-![Placed block, run place-1](runs/hoolock_pse_placed.png)
+![Placed block, run place-3](runs/hoolock_pse_placed.png)
 
 The block is **not signed off**. It has been placed, not routed; the clock
 tree, routing, GDS and the full `signoff run` are still to come.
@@ -22,15 +22,15 @@ Each figure names the run and commit that produced it (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS -0.970 ns (placed, ideal clocks) | place-1, 318dc0c |
-| Ring clock | 4.0 ns | WNS +1.420 ns (placed) | place-1, 318dc0c |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS -0.209 ns, TNS -17.9 ns (placed, ideal clocks) | place-3, a373529 |
+| Ring clock | 4.0 ns | WNS +1.389 ns (placed) | place-3, a373529 |
 | Hold at FF | >= 0 | not measured (no clock tree yet) | |
-| Starting utilization, outline 1.6:1 | 54% | 54.16%, die 173.664 x 108.540 um | place-1, 318dc0c |
-| Cells | about 50,000 | 44,964 placed (39,756 synthesised) | place-1, 318dc0c |
-| SLVT share | <= 32% of cells | 10.8% | place-1, 318dc0c |
-| Pins: wide buses north in order, ring west/east | as specified | all 367 pins in table order | place-1, 318dc0c |
-| Signal layers | M1 to M7 | no signal pin or wire above M7 | place-1, 318dc0c |
-| Full scan with clock gating | 9 chains | 9 chains, 6,293 scan flops, 46 clock gates | place-1, 318dc0c |
+| Starting utilization, outline 1.6:1 | 54% | 54.10%, die 182.736 x 114.210 um | place-3, a373529 |
+| Cells | about 50,000 | 59,790 placed | place-3, a373529 |
+| SLVT share | <= 32% of cells | 17.5% | place-3, a373529 |
+| Pins: wide buses north in order, ring west/east | as specified | all 367 pins in table order | place-3, a373529 |
+| Signal layers | M1 to M7 | no signal pin or wire above M7 | place-3, a373529 |
+| Full scan with clock gating | 9 chains | 9 chains, 6,428 scan flops | place-3, a373529 |
 | Throughput | >= 1,000 ops per 1,000 cycles | not measured yet | |
 | Latency | <= 11 cycles | not measured yet | |
 | Static IR drop | <= 2% per rail | not run | |
