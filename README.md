@@ -30,7 +30,7 @@ Each figure names the run and commit that produced it (see `runs/runs.rst`).
 | SLVT share | <= 32% of cells | 17.5% | place-3, a373529 |
 | Pins: wide buses north in order, ring west/east | as specified | all 367 pins in table order | place-3, a373529 |
 | Signal layers | M1 to M7 | no signal pin or wire above M7 | place-3, a373529 |
-| Full scan with clock gating | 9 chains | 9 chains, 6,428 scan flops | place-3, a373529 |
+| Full scan with clock gating | 9 chains | 9 chains, 6,418 scan flops (10 synchroniser first stages left plain) | place-3, a373529 |
 | Throughput | >= 1,000 ops per 1,000 cycles | not measured yet | |
 | Latency | <= 11 cycles | not measured yet | |
 | Static IR drop | <= 2% per rail | not run | |
