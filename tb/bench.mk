@@ -1,0 +1,57 @@
+# =============================================================================
+# bench.mk : builds and runs the testbench under Verilator
+# =============================================================================
+#
+# From the project's root:  make -f tb/bench.mk bench
+# One run:                  make -f tb/bench.mk run RUN="+test=ring +seed=5"
+
+BENCH_DIR   ?= build/bench
+PERIOD_NS   ?= 1.111
+THREADS     ?= 4
+
+RTL         ?= rtl/hoolock_pkg.sv $(filter-out rtl/hoolock_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard models/*.sv)
+TB          := tb/hoolock_tb_pkg.sv tb/hoolock_pse_tb.sv
+KIT_MODELS  ?= tb/hoolock_tb_icg.sv
+BINARY      := $(BENCH_DIR)/obj/hoolock_pse_tb
+
+RUNS := "+test=workload" \
+        "+test=cases" \
+        "+test=random +seed=1" \
+        "+test=random +seed=2" \
+        "+test=random +seed=3" \
+        "+test=probe +seed=4" \
+        "+test=ring +seed=5" \
+        "+test=reset_core +seed=6" \
+        "+test=reset_ring +seed=7" \
+        "+test=reset_both +seed=8 +verilator+rand+reset+2"
+
+# -----------------------------------------------------------------------------
+# Build
+# -----------------------------------------------------------------------------
+$(BINARY): $(RTL) $(TB) $(KIT_MODELS) tb/hoolock_pse_tb_tests.svh
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module hoolock_pse_tb -Itb -Mdir $(BENCH_DIR)/obj -o hoolock_pse_tb \
+	  $(filter rtl/hoolock_pkg.sv,$(RTL)) tb/hoolock_tb_pkg.sv \
+	  $(filter-out rtl/hoolock_pkg.sv,$(RTL)) $(KIT_MODELS) tb/hoolock_pse_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+.PHONY: bench run cases
+bench: $(BINARY)
+	@failed=0; for run in $(RUNS); do \
+	  name=$$(echo $$run | sed 's/^+//; s/ +/,/g'); \
+	  start=$$(date +%s.%N); \
+	  $(BINARY) $$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1); \
+	  printf '%-48s %6.2f s  %s\n' "$$name" $$seconds "$${verdict:-no verdict}"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
+run: $(BINARY)
+	$(BINARY) $(RUN) +period_ns=$(PERIOD_NS)
+
+cases:
+	python3 model/hoolock_ref.py generate tests/cases

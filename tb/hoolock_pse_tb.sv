@@ -1,0 +1,1350 @@
+// ============================================================================
+// hoolock_pse_tb.sv : self-checking testbench of hoolock_pse
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hoolock_pse_tb;
+  import hoolock_pkg::*;
+  import hoolock_tb_pkg::*;
+
+  // Edges that a raw reset needs, through its two-stage synchroniser, before
+  // the logic behind it has acted. Ports are not judged inside this window.
+  localparam int GRACE = 4;
+
+  localparam logic [7:0] NODE = 8'h01;
+
+  localparam int M_EXACT = 0;
+  localparam int M_DATA  = 1;
+  localparam int M_LOW4  = 2;
+  localparam int M_START = 3;
+  localparam int M_ANY   = 4;
+
+  // ==========================================================================
+  // Options
+  // ==========================================================================
+  real   core_period = 1.111;
+  real   ring_period = 4.0;
+  string test_name   = "";
+  int    seed        = 1;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic              core_clk       = 1'b0;
+  logic              core_rst_n     = 1'b0;
+  logic              desc_valid     = 1'b0;
+  logic              desc_ready;
+  logic [DESC_W-1:0] desc_data      = '0;
+  logic              fb_valid       = 1'b0;
+  logic              fb_ready;
+  logic [FB_W-1:0]   fb_data        = '0;
+  logic              sel_valid;
+  logic              sel_ready      = 1'b0;
+  logic [SEL_W-1:0]  sel_data;
+  logic              ring_clk       = 1'b0;
+  logic              ring_rst_n     = 1'b0;
+  logic              ring_in_valid  = 1'b0;
+  logic [7:0]        ring_in_data   = '0;
+  logic              ring_out_valid;
+  logic [7:0]        ring_out_data;
+  logic              scan_en        = 1'b0;
+  logic [8:0]        scan_in        = '0;
+  logic [8:0]        scan_out;
+
+  hoolock_pse dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .fb_valid       (fb_valid),
+    .fb_ready       (fb_ready),
+    .fb_data        (fb_data),
+    .sel_valid      (sel_valid),
+    .sel_ready      (sel_ready),
+    .sel_data       (sel_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real ring_phase = 0.37;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    ring_phase = 0.1 + 0.35 * (seed % 11);
+  end
+
+  initial begin
+    #(core_period);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(ring_phase + core_period);
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Errors and end of run
+  // ==========================================================================
+  int     errors     = 0;
+  longint core_cycle = 0;
+  longint ring_cycle = 0;
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns, core cycle %0d, ring cycle %0d: %s",
+             $realtime, core_cycle, ring_cycle, message);
+    if (errors >= 6) begin
+      $display("FIGURE cycles %0d", core_cycle);
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Random numbers (own generator, so a run repeats exactly)
+  // ==========================================================================
+  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[31:0] ^ rng_state[63:32];
+  endfunction
+
+  function automatic int range(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rnd() % 100) < percent;
+  endfunction
+
+  function automatic logic [63:0] rnd64();
+    return {rnd(), rnd()};
+  endfunction
+
+  // ==========================================================================
+  // Model and shared state
+  // ==========================================================================
+  selector_model model = new();
+
+  // Core reset phases: 0 not yet judged, 1 grace, 2 quiet, 3 running
+  int      core_phase       = 0;
+  int      core_grace       = 0;
+  logic    judged           = 1'b0;
+  longint  core_quiet_since = 0;
+  longint  running_since    = 0;
+  int      core_starts      = 0;
+
+  expect_t expect_q[$];
+  sel_t    case_q[$];
+  logic    case_mode        = 1'b0;
+  int      case_seen        = 0;
+  int      case_due         = 0;
+  logic    hold_valid       = 1'b0;
+  sel_t    hold_data        = '0;
+  longint  last_handshake   = 0;
+  longint  last_ready_low   = 0;
+  longint  last_output      = 0;
+  int      latency_checks   = 0;
+  int      handshakes       = 0;
+  logic    count_window     = 1'b0;
+  int      window_ops       = 0;
+
+  // Activity on the crossings, kept by the ring sequences
+  logic    cat_active       = 1'b0;
+  logic    cfg_active       = 1'b0;
+  longint  probes_off_after = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Probe gap timing, checked only in quiet stretches
+  logic    gap_check        = 1'b0;
+  int      gap_checks       = 0;
+  int      last_probe_pair  = -1;
+  longint  last_probe_cycle = 0;
+
+  // Handles returned for feedback generation
+  typedef struct packed {
+    logic [9:0]  handle;
+    logic [23:0] key_check;
+    longint      seen;
+  } handle_t;
+
+  handle_t fb_pool[$];
+  handle_t probe_pool[$];
+
+  // ==========================================================================
+  // Driver operations
+  // ==========================================================================
+  typedef struct packed {
+    logic        has_desc;
+    logic        has_fb;
+    logic [95:0] desc;
+    logic [63:0] fb;
+    logic        target;
+    logic [15:0] draw;
+    int          gap;
+  } op_t;
+
+  op_t     op_q[$];
+  logic    drv_desc_busy = 1'b0;
+  logic    drv_fb_busy   = 1'b0;
+  op_t     drv_op        = '0;
+  int      drv_gap       = 0;
+
+  // Traffic knobs
+  logic    traffic_on    = 1'b0;
+  int      ready_mode    = 0;
+  int      ready_percent = 100;
+  int      ready_burst   = 0;
+  int      withdraw_pct  = 0;
+  int      gap_pct       = 20;
+  int      gap_max       = 3;
+  int      both_pct      = 30;
+  int      fb_pct        = 35;
+  int      noalloc_pct   = 5;
+  int      sets_used     = 8;
+  int      set_base      = 0;
+  int      keys_per_set  = 5;
+  int      alias_pct     = 5;
+  int      group_low     = 0;
+  int      group_high    = 3;
+  int      stale_pct     = 10;
+  int      wrong_pct     = 5;
+  int      big_count_pct = 5;
+  int      kind_weight[4] = '{60, 15, 5, 20};
+  int      probe_return_pct = 80;
+  int      probe_wrong_pct  = 5;
+  logic [44:0] tag_base  = 45'h0_1234_5678;
+  logic    workload_mode = 1'b0;
+
+  // ==========================================================================
+  // Random operations
+  // ==========================================================================
+  function automatic logic [49:0] key_of(int set_index, int index);
+    return {tag_base + 45'(index * 3 + set_index * 101), 5'(set_index)};
+  endfunction
+
+  function automatic logic [49:0] pick_key();
+    logic [49:0] key = key_of((set_base + range(0, sets_used - 1)) % SETS, range(0, keys_per_set - 1));
+    if (chance(alias_pct))
+      key[49:35] = key[49:35] ^ 15'(range(1, 255));
+    return key;
+  endfunction
+
+  function automatic logic [95:0] random_desc();
+    return make_desc(pick_key(), 5'(range(group_low, group_high)), 20'(rnd()), 16'(rnd()),
+                     chance(noalloc_pct));
+  endfunction
+
+  function automatic logic [1:0] random_kind();
+    int total = kind_weight[0] + kind_weight[1] + kind_weight[2] + kind_weight[3];
+    int value = range(0, total - 1);
+    for (int k = 0; k < 4; k++) begin
+      if (value < kind_weight[k])
+        return 2'(k);
+      value -= kind_weight[k];
+    end
+    return 2'd0;
+  endfunction
+
+  function automatic logic [63:0] random_fb();
+    logic [1:0]  kind = random_kind();
+    logic [9:0]  handle;
+    logic [23:0] check;
+    logic [7:0]  amount = chance(big_count_pct) ? 8'(rnd()) : 8'(range(0, 3));
+    handle_t     entry;
+
+    // probe returns, some with a wrong cookie and some never sent
+    if (probe_pool.size() > 0 && (kind == FB_PROBE || probe_pool.size() > 64)) begin
+      int index = range(0, probe_pool.size() - 1);
+      entry = probe_pool[index];
+      probe_pool.delete(index);
+      check = {4'(rnd()), entry.key_check[19:0]};
+      if (chance(probe_wrong_pct))
+        check[19:0] = check[19:0] ^ 20'(range(1, 1023));
+      if (chance(probe_return_pct))
+        return make_fb(FB_PROBE, entry.handle, check, 8'(rnd()), 20'(rnd()));
+    end
+
+    if (fb_pool.size() > 0 && !chance(stale_pct)) begin
+      int index = range(0, fb_pool.size() - 1);
+      entry = fb_pool[index];
+      if (!chance(20))
+        fb_pool.delete(index);
+      handle = entry.handle;
+      check  = entry.key_check;
+    end else begin
+      logic [49:0] key = pick_key();
+      int          row = model.lookup(key);
+      handle = row >= 0 ? {7'(row), 3'(range(0, 7))} : 10'(rnd());
+      check  = key[28:5];
+    end
+    if (chance(wrong_pct))
+      check = check ^ (24'd1 << range(0, 23));
+    return make_fb(kind, handle, check, amount, 20'(rnd()));
+  endfunction
+
+  function automatic op_t random_op();
+    op_t op = '0;
+    int  choice = range(0, 99);
+    if (workload_mode) begin
+      op.has_desc = 1'b1;
+      op.has_fb   = 1'b1;
+      op.desc     = random_desc();
+      op.fb       = random_fb();
+      return op;
+    end
+    if (choice < both_pct) begin
+      op.has_desc = 1'b1;
+      op.has_fb   = 1'b1;
+    end else if (choice < both_pct + fb_pct) begin
+      op.has_fb = 1'b1;
+    end else begin
+      op.has_desc = 1'b1;
+    end
+    if (op.has_desc)
+      op.desc = random_desc();
+    if (op.has_fb)
+      op.fb = random_fb();
+    if (chance(gap_pct))
+      op.gap = range(1, gap_max);
+    return op;
+  endfunction
+
+  // ==========================================================================
+  // Core side: scoreboard, then driver, in one block so their order is fixed
+  // ==========================================================================
+  function automatic void core_reset_model();
+    model.core_reset(core_cycle);
+    expect_q.delete();
+    hold_valid      = 1'b0;
+    last_probe_pair = -1;
+    cat_active      = cat_active;
+  endfunction
+
+  function automatic void core_started();
+    core_starts++;
+    running_since = core_cycle;
+    model.set_config(rr_def_weight, rr_def_window, rr_def_srtt, rr_max_weight, rr_max_window,
+                     rr_probe_gap);
+  endfunction
+
+  function automatic bit same_output(sel_t seen, expect_t item);
+    sel_t other = item.data;
+    if (seen === item.data)
+      return 1'b1;
+    other[S_CONT_LSB +: CONT_W] = item.alt_container;
+    return item.alt_valid && seen === other;
+  endfunction
+
+  function automatic void check_output(sel_t seen);
+    expect_t item;
+    logic [1:0] kind = seen[S_KIND_LSB +: 2];
+    if (kind == SEL_PROBE) begin
+      if (core_cycle > probes_off_after)
+        fail($sformatf("probe request %040h while PROBE_GAP is 0", seen));
+      else if (!model.pv_probe(seen, core_cycle))
+        fail(model.pv_error);
+      if (gap_check && last_probe_pair >= 0 && int'(seen[S_HANDLE_LSB +: 10]) == (last_probe_pair + 1) % PAIRS
+          && core_cycle - last_handshake > 40 + longint'(model.probe_gap)
+          && core_cycle - last_ready_low > 40 + longint'(model.probe_gap) && !cat_active && !cfg_active) begin
+        gap_checks++;
+        if (core_cycle - last_probe_cycle != longint'(model.probe_gap))
+          fail($sformatf("probe requests %0d cycles apart, PROBE_GAP is %0d",
+                         core_cycle - last_probe_cycle, model.probe_gap));
+      end
+      last_probe_pair  = int'(seen[S_HANDLE_LSB +: 10]);
+      last_probe_cycle = core_cycle;
+      probe_pool.push_back({seen[S_HANDLE_LSB +: 10], 4'd0, seen[S_COOKIE_LSB +: 20], core_cycle});
+    end else if (expect_q.size() == 0) begin
+      fail($sformatf("output %040h with no descriptor outstanding", seen));
+    end else begin
+      item = expect_q.pop_front();
+      if (!same_output(seen, item))
+        fail($sformatf("output %040h, expected %040h (kind %0d handle %03h cookie %05h)", seen, item.data,
+                       item.data[S_KIND_LSB +: 2], item.data[S_HANDLE_LSB +: 10], item.data[S_COOKIE_LSB +: 20]));
+      if (item.fill)
+        model.pv_fill(int'(item.fill_row), item.fill_tag, item.fill_group);
+      if (item.isolated && last_ready_low < item.accept_cycle) begin
+        latency_checks++;
+        if (core_cycle - item.accept_cycle != 9)
+          fail($sformatf("descriptor accepted in cycle %0d with empty queues left after %0d cycles, not 9",
+                         item.accept_cycle, core_cycle - item.accept_cycle));
+      end
+      if (kind == SEL_PATH || kind == SEL_NOPATH) begin
+        fb_pool.push_back({item.data[S_HANDLE_LSB +: 10], item.key_check, core_cycle});
+        if (fb_pool.size() > 256)
+          void'(fb_pool.pop_front());
+      end
+    end
+    if (case_mode) begin
+      if (case_q.size() == 0)
+        fail($sformatf("output %040h beyond the end of the case file", seen));
+      else if (case_q[0] !== seen)
+        fail($sformatf("output %040h, case file expects %040h", seen, case_q[0]));
+      if (case_q.size() > 0)
+        void'(case_q.pop_front());
+      case_seen++;
+    end
+    last_output = core_cycle;
+  endfunction
+
+  function automatic void judge_ports();
+    if (desc_ready !== fb_ready)
+      fail($sformatf("desc_ready %b and fb_ready %b differ", desc_ready, fb_ready));
+
+    if (sel_valid === 1'b1) begin
+      if (hold_valid) begin
+        if (sel_data !== hold_data)
+          fail($sformatf("sel_data changed from %040h to %040h before the transfer", hold_data, sel_data));
+      end else begin
+        check_output(sel_data);
+      end
+      hold_valid = (sel_ready !== 1'b1);
+      hold_data  = sel_data;
+    end else begin
+      if (sel_valid !== 1'b0)
+        fail("sel_valid unknown");
+      if (hold_valid && core_phase == 3)
+        fail("sel_valid fell before the transfer");
+      hold_valid = 1'b0;
+      if (sel_data !== '0)
+        fail($sformatf("sel_data %040h while sel_valid is low", sel_data));
+    end
+  endfunction
+
+  function automatic void take_inputs();
+    logic    fb_take   = fb_valid && fb_ready;
+    logic    desc_take = desc_valid && desc_ready;
+    expect_t item;
+
+    if (fb_take) begin
+      logic applied = model.feedback(fb_data, core_cycle);
+    end
+    if (desc_take) begin
+      item = model.descriptor(desc_data, core_cycle);
+      if (case_mode) $display("DBG accept %024h -> %040h phase %0d", desc_data, item.data, core_phase);
+      if (model.pv_error != "") begin
+        fail(model.pv_error);
+        model.pv_error = "";
+      end
+      item.isolated = core_phase == 3 && !fb_take && core_cycle - last_handshake > 4 && expect_q.size() == 0
+                      && !hold_valid && core_cycle - last_ready_low > 16 && !cat_active
+                      && core_cycle >= running_since;
+      expect_q.push_back(item);
+    end
+    if (fb_take || desc_take) begin
+      last_handshake = core_cycle;
+      handshakes += int'(fb_take) + int'(desc_take);
+      if (count_window)
+        window_ops += int'(fb_take) + int'(desc_take);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic quiet;
+    core_cycle++;
+
+    // ------------------------------------------------------------------------
+    // Reset phases
+    // ------------------------------------------------------------------------
+    if (core_rst_n !== 1'b1) begin
+      if (core_phase == 0 || core_phase == 3) begin
+        core_phase = 1;
+        core_grace = 0;
+      end
+      if (core_phase == 1) begin
+        core_grace++;
+        if (core_grace > GRACE) begin
+          core_phase       = 2;
+          judged           = 1'b1;
+          core_quiet_since = core_cycle;
+          core_reset_model();
+        end
+      end
+    end
+
+    quiet = core_phase == 2;
+    if (quiet && core_rst_n === 1'b1 && desc_ready === 1'b1) begin
+      core_phase = 3;
+      quiet      = 1'b0;
+      core_started();
+    end
+
+    // ------------------------------------------------------------------------
+    // Scoreboard
+    // ------------------------------------------------------------------------
+    if (sel_ready !== 1'b1)
+      last_ready_low = core_cycle;
+    if (quiet) begin
+      if (desc_ready !== 1'b0 || fb_ready !== 1'b0)
+        fail("desc_ready or fb_ready high while the core is in reset or starting");
+      if (sel_valid !== 1'b0 || sel_data !== '0)
+        fail("sel_valid or sel_data set while the core is in reset or starting");
+      if (core_cycle - core_quiet_since > 3000)
+        fail("core did not start within 3000 cycles");
+    end else if (judged) begin
+      judge_ports();
+      take_inputs();
+    end
+
+    // ------------------------------------------------------------------------
+    // Driver
+    // ------------------------------------------------------------------------
+    if (drv_desc_busy && desc_valid && desc_ready)
+      drv_desc_busy = 1'b0;
+    if (drv_fb_busy && fb_valid && fb_ready)
+      drv_fb_busy = 1'b0;
+    if (!drv_desc_busy && !drv_fb_busy) begin
+      if (drv_gap > 0) begin
+        drv_gap--;
+      end else if (op_q.size() > 0 || traffic_on) begin
+        drv_op = op_q.size() > 0 ? op_q.pop_front() : random_op();
+        if (drv_op.target)
+          drv_op.desc[D_ENTROPY_LSB +: 16] = model.lfsr ^ drv_op.draw;
+        drv_desc_busy = drv_op.has_desc;
+        drv_fb_busy   = drv_op.has_fb;
+        drv_gap       = drv_op.gap;
+      end
+    end
+
+    if (drv_desc_busy || drv_fb_busy) begin
+      automatic logic pause = withdraw_pct > 0 && desc_ready !== 1'b1 && chance(withdraw_pct);
+      desc_valid <= drv_desc_busy && !pause;
+      fb_valid   <= drv_fb_busy && !pause;
+    end else begin
+      desc_valid <= 1'b0;
+      fb_valid   <= 1'b0;
+    end
+    desc_data <= drv_desc_busy ? drv_op.desc : {rnd(), rnd(), rnd()};
+    fb_data   <= drv_fb_busy ? drv_op.fb : rnd64();
+
+    case (ready_mode)
+      0: sel_ready <= 1'b1;
+      1: sel_ready <= chance(ready_percent);
+      default: begin
+        if (ready_burst > 0) begin
+          ready_burst--;
+          sel_ready <= 1'b0;
+        end else if (chance(3)) begin
+          ready_burst = range(5, 40);
+          sel_ready <= 1'b0;
+        end else begin
+          sel_ready <= chance(ready_percent);
+        end
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Ring side
+  // ==========================================================================
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] data;
+    int         frame;
+    int         pos;
+  } symbol_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] data;
+    logic [7:0] raw;
+    int         frame;
+    int         pos;
+    int         mode;
+    logic       relaxed;
+    logic       start;
+  } ring_expect_t;
+
+  symbol_t      ring_q[$];
+  symbol_t      ring_drive   = '0;
+  logic         idle_random  = 1'b0;
+  int           next_frame   = 1;
+  logic         ring_lock    = 1'b0;
+
+  // Register model of the ring side
+  logic [7:0]   rr_def_weight = DEF_WEIGHT_RST;
+  logic [7:0]   rr_def_window = DEF_WINDOW_RST;
+  logic [15:0]  rr_def_srtt   = DEF_SRTT_RST;
+  logic [7:0]   rr_max_weight = MAX_WEIGHT_RST;
+  logic [7:0]   rr_max_window = MAX_WINDOW_RST;
+  logic [15:0]  rr_probe_gap  = PROBE_GAP_RST;
+  logic [31:0]  rr_cat_data[4] = '{default: '0};
+  logic [7:0]   rr_cat_index  = '0;
+
+  // Node model
+  logic         nm_prev       = 1'b1;
+  logic         nm_run        = 1'b0;
+  int           nm_pos        = 0;
+  logic [7:0]   nm_node       = '0;
+  logic [7:0]   nm_op         = '0;
+  logic [15:0]  nm_addr       = '0;
+  logic [31:0]  nm_wdata      = '0;
+  logic [31:0]  nm_rdata      = '0;
+  int           nm_rmode      = M_EXACT;
+  logic [7:0]   nm_rstatus    = '0;
+  logic         nm_unsure     = 1'b0;
+  logic         rr_trust      = 1'b1;
+  ring_expect_t ring_exp[$];
+  logic [15:0]  ring_low_hist = '0;
+  logic         ring_judged   = 1'b0;
+  int           ring_phase_st = 0;
+
+  // Results of frames, for the sequences
+  logic [71:0]  cap_data  [int];
+  logic [8:0]   cap_valid [int];
+  int           cap_count [int];
+  int           exec_count      = 0;
+  longint       exec_core_cycle = 0;
+  longint       exec_ring_cycle = 0;
+
+  // Undo record of a CAT_INDEX write, kept until its status is seen
+  int           pend_cat_frame  = -1;
+  int           pend_cat_index  = 0;
+  logic [7:0]   pend_cat_prev   = '0;
+  cont_t        pend_value      = '0;
+  cont_t        pend_alt        = '0;
+  logic         pend_open       = 1'b0;
+  logic         pend_known      = 1'b0;
+  int           snap_frame      = -1;
+  logic         snap_started    = 1'b0;
+  int           cat_started     = 0;
+
+  function automatic void ring_regs_default();
+    rr_def_weight = DEF_WEIGHT_RST;
+    rr_def_window = DEF_WINDOW_RST;
+    rr_def_srtt   = DEF_SRTT_RST;
+    rr_max_weight = MAX_WEIGHT_RST;
+    rr_max_window = MAX_WINDOW_RST;
+    rr_probe_gap  = PROBE_GAP_RST;
+    for (int i = 0; i < 4; i++)
+      rr_cat_data[i] = '0;
+    rr_cat_index  = '0;
+    probes_off_after = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void read_register(logic [15:0] address);
+    nm_rmode   = M_EXACT;
+    nm_rstatus = RING_ST_DONE;
+    case (address)
+      REG_ID:         nm_rdata = ID_VALUE;
+      REG_STATUS:     begin nm_rdata = '0; nm_rmode = M_LOW4; end
+      REG_DEF_WEIGHT: nm_rdata = {24'd0, rr_def_weight};
+      REG_DEF_WINDOW: nm_rdata = {24'd0, rr_def_window};
+      REG_DEF_SRTT:   nm_rdata = {16'd0, rr_def_srtt};
+      REG_MAX_WEIGHT: nm_rdata = {24'd0, rr_max_weight};
+      REG_MAX_WINDOW: nm_rdata = {24'd0, rr_max_window};
+      REG_PROBE_GAP:  nm_rdata = {16'd0, rr_probe_gap};
+      REG_SNAPSHOT:   nm_rdata = '0;
+      REG_CAT_INDEX:  nm_rdata = {24'd0, rr_cat_index};
+      default: begin
+        nm_rdata = '0;
+        if (address >= REG_CAT_DATA0 && address <= REG_CAT_DATA0 + 3)
+          nm_rdata = rr_cat_data[address - REG_CAT_DATA0];
+        else if (address >= REG_COUNTER0 && address < REG_COUNTER0 + COUNTERS)
+          nm_rmode = M_DATA;
+        else
+          nm_rstatus = RING_ST_BADADDR;
+      end
+    endcase
+  endfunction
+
+  function automatic logic [7:0] fill_byte(logic [7:0] value);
+    return value == 8'd0 ? 8'd1 : value;
+  endfunction
+
+  // Executes a nine-byte write; M_START marks a status that the core decides
+  function automatic int write_register(logic [15:0] address, logic [31:0] value, int frame);
+    exec_count++;
+    exec_core_cycle = core_cycle;
+    exec_ring_cycle = ring_cycle;
+    case (address)
+      REG_DEF_WEIGHT: rr_def_weight = fill_byte(value[7:0]);
+      REG_DEF_WINDOW: rr_def_window = fill_byte(value[7:0]);
+      REG_DEF_SRTT:   rr_def_srtt   = value[15:0];
+      REG_MAX_WEIGHT: rr_max_weight = fill_byte(value[7:0]);
+      REG_MAX_WINDOW: rr_max_window = fill_byte(value[7:0]);
+      REG_PROBE_GAP:  rr_probe_gap  = value[15:0];
+      REG_SNAPSHOT: begin
+        snap_frame = frame;
+        return M_START;
+      end
+      REG_CAT_INDEX: begin
+        pend_cat_frame = frame;
+        pend_cat_index = int'(value[7:0]);
+        pend_cat_prev  = rr_cat_index;
+        pend_value     = model.cat_value[value[7:0]];
+        pend_alt       = model.cat_alt[value[7:0]];
+        pend_open      = model.cat_open[value[7:0]];
+        pend_known     = model.cat_known[value[7:0]];
+        rr_cat_index   = value[7:0];
+        model.cat_start(int'(value[7:0]), {rr_cat_data[3], rr_cat_data[2], rr_cat_data[1], rr_cat_data[0]});
+        return M_START;
+      end
+      default: begin
+        if (address >= REG_CAT_DATA0 && address <= REG_CAT_DATA0 + 3)
+          rr_cat_data[address - REG_CAT_DATA0] = value;
+        else
+          return -1;
+      end
+    endcase
+    if (address >= REG_DEF_WEIGHT && address <= REG_PROBE_GAP)
+      cfg_active = 1'b1;
+    return M_EXACT;
+  endfunction
+
+  // Status of a catalog write or snapshot as the node reported it
+  function automatic void started(int frame, logic [7:0] status);
+    if (frame == pend_cat_frame) begin
+      if (status == RING_ST_DONE) begin
+        for (int i = 0; i < CAT_ENTRIES; i++)
+          if (i != pend_cat_index)
+            model.cat_commit(i);
+        cat_active = 1'b1;
+        cat_started++;
+      end else begin
+        rr_cat_index                    = pend_cat_prev;
+        model.cat_value[pend_cat_index] = pend_value;
+        model.cat_alt[pend_cat_index]   = pend_alt;
+        model.cat_open[pend_cat_index]  = pend_open;
+        model.cat_known[pend_cat_index] = pend_known;
+      end
+      pend_cat_frame = -1;
+    end
+    if (frame == snap_frame) begin
+      snap_started = status == RING_ST_DONE;
+      snap_frame   = -1;
+    end
+  endfunction
+
+  function automatic bit ring_low_within(int edges);
+    for (int i = 0; i < edges; i++)
+      if (ring_low_hist[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void ring_compare(ring_expect_t item);
+    logic ok;
+    logic forced = &ring_low_hist[GRACE + 1:0];
+    logic exact;
+
+    case (item.mode)
+      M_EXACT: exact = ring_out_valid === item.valid && ring_out_data === item.data;
+      M_DATA:  exact = ring_out_valid === item.valid;
+      M_LOW4:  exact = ring_out_valid === item.valid && ring_out_data[7:4] === 4'd0;
+      M_START: exact = ring_out_valid === 1'b1
+                       && (ring_out_data === RING_ST_DONE || ring_out_data === RING_ST_NOTREADY);
+      default: exact = 1'b1;
+    endcase
+
+    if (forced)
+      ok = ring_out_valid === 1'b0;
+    else if (item.relaxed || ring_low_within(GRACE + 3))
+      ok = ring_out_valid === 1'b0 || exact
+           || (ring_out_valid === item.valid && ring_out_data === item.raw);
+    else
+      ok = exact;
+    if (forced)
+      ring_judged = 1'b1;
+    if (!ok && ring_judged)
+      fail($sformatf("ring_out %b/%02h, expected %b/%02h (input %02h, frame %0d byte %0d, mode %0d)",
+                     ring_out_valid, ring_out_data, item.valid, item.data, item.raw, item.frame,
+                     item.pos, item.mode));
+
+    if (item.frame > 0) begin
+      if (!cap_count.exists(item.frame)) begin
+        cap_count[item.frame] = 0;
+        cap_data[item.frame]  = '0;
+        cap_valid[item.frame] = '0;
+      end
+      if (item.pos < 9) begin
+        logic [71:0] bytes = cap_data[item.frame];
+        logic [8:0]  flags = cap_valid[item.frame];
+        bytes[8 * item.pos +: 8] = ring_out_data;
+        flags[item.pos]          = ring_out_valid;
+        cap_data[item.frame]     = bytes;
+        cap_valid[item.frame]    = flags;
+      end
+      cap_count[item.frame]++;
+      if (item.mode == M_START && !forced && ring_out_valid === 1'b1)
+        started(item.frame, ring_out_data);
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    logic         in_valid;
+    logic [7:0]   in_data;
+    ring_expect_t item;
+    ring_cycle++;
+
+    in_valid      = ring_in_valid;
+    in_data       = ring_in_data;
+    ring_low_hist = {ring_low_hist[14:0], ring_rst_n !== 1'b1};
+
+    // ------------------------------------------------------------------------
+    // Node model
+    // ------------------------------------------------------------------------
+    if (ring_rst_n !== 1'b1) begin
+      if (ring_phase_st != 1)
+        ring_regs_default();
+      ring_phase_st = 1;
+      nm_prev       = 1'b1;
+      nm_run        = 1'b0;
+      pend_cat_frame = -1;
+      snap_frame     = -1;
+    end else begin
+      ring_phase_st = 0;
+
+      // a run that ended in the previous cycle
+      if (nm_run && !in_valid) begin
+        if (nm_unsure && nm_node == NODE && nm_op == RING_OP_WRITE)
+          rr_trust = 1'b0;
+        if (nm_pos == 8 && nm_node == NODE && !nm_unsure && ring_exp.size() > 0) begin
+          automatic int last = ring_exp.size() - 1;
+          if (nm_op == RING_OP_READ) begin
+            ring_exp[last].data = nm_rstatus;
+          end else if (nm_op == RING_OP_WRITE) begin
+            automatic int mode = write_register(nm_addr, nm_wdata, ring_exp[last].frame);
+            if (mode == M_START)
+              ring_exp[last].mode = M_START;
+            else
+              ring_exp[last].data = mode < 0 ? RING_ST_BADADDR : RING_ST_DONE;
+          end
+        end
+        nm_run = 1'b0;
+      end
+
+      item       = '0;
+      item.valid = in_valid;
+      item.data  = in_data;
+      item.raw   = in_data;
+      item.frame = ring_drive.frame;
+      item.pos   = ring_drive.pos;
+      item.mode  = M_EXACT;
+
+      if (in_valid && !nm_prev) begin
+        nm_run    = 1'b1;
+        nm_pos    = 0;
+        nm_unsure = ring_low_within(GRACE + 3);
+      end else if (in_valid && nm_run) begin
+        nm_pos++;
+      end
+
+      if (nm_run) begin
+        case (nm_pos)
+          0: nm_node = in_data;
+          1: nm_op = in_data;
+          2: nm_addr[15:8] = in_data;
+          3: begin
+            nm_addr[7:0] = in_data;
+            read_register({nm_addr[15:8], in_data});
+          end
+          default: ;
+        endcase
+        if (nm_pos >= 4 && nm_pos <= 7)
+          nm_wdata[8 * (7 - nm_pos) +: 8] = in_data;
+        if (nm_node == NODE && nm_op == RING_OP_READ && nm_pos >= 4 && nm_pos <= 7) begin
+          item.data = nm_rdata[8 * (7 - nm_pos) +: 8];
+          item.mode = (nm_rmode == M_LOW4 && nm_pos != 7) ? M_EXACT : nm_rmode;
+          if (!rr_trust)
+            item.mode = M_DATA;
+        end
+        if (nm_unsure)
+          item.mode = M_ANY;
+      end
+      nm_prev = in_valid;
+      ring_exp.push_back(item);
+    end
+
+    if (ring_rst_n !== 1'b1) begin
+      item       = '0;
+      item.valid = 1'b0;
+      item.raw   = in_data;
+      item.frame = ring_drive.frame;
+      item.pos   = ring_drive.pos;
+      item.mode  = M_ANY;
+      item.relaxed = 1'b1;
+      ring_exp.push_back(item);
+    end
+
+    // ------------------------------------------------------------------------
+    // Output two cycles behind the input
+    // ------------------------------------------------------------------------
+    if (ring_exp.size() > 2)
+      ring_compare(ring_exp.pop_front());
+
+    // ------------------------------------------------------------------------
+    // Driver
+    // ------------------------------------------------------------------------
+    if (ring_q.size() > 0) begin
+      ring_drive = ring_q.pop_front();
+    end else begin
+      ring_drive       = '0;
+      ring_drive.data  = idle_random ? 8'(rnd()) : 8'd0;
+      ring_drive.frame = 0;
+    end
+    ring_in_valid <= ring_drive.valid;
+    ring_in_data  <= ring_drive.data;
+  end
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic ring_wait(int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_running(int limit = 4000);
+    int waited = 0;
+    while (core_phase != 3) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("core not running");
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Ring access
+  // ==========================================================================
+  task automatic ring_send(input logic [7:0] bytes[], input int idle, output int frame);
+    symbol_t symbol;
+    frame = next_frame;
+    next_frame++;
+    foreach (bytes[i]) begin
+      symbol       = '0;
+      symbol.valid = 1'b1;
+      symbol.data  = bytes[i];
+      symbol.frame = frame;
+      symbol.pos   = i;
+      ring_q.push_back(symbol);
+    end
+    for (int i = 0; i < idle; i++) begin
+      symbol       = '0;
+      symbol.data  = idle_random ? 8'(rnd()) : 8'd0;
+      symbol.frame = frame;
+      symbol.pos   = bytes.size() + i;
+      ring_q.push_back(symbol);
+    end
+  endtask
+
+  task automatic ring_collect(input int frame, input int symbols, output logic [71:0] data,
+                              output logic [8:0] valid);
+    int waited = 0;
+    while (!cap_count.exists(frame) || cap_count[frame] < symbols) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("ring frame %0d did not come back", frame));
+        data  = '0;
+        valid = '0;
+        return;
+      end
+    end
+    data  = cap_data[frame];
+    valid = cap_valid[frame];
+    cap_data.delete(frame);
+    cap_valid.delete(frame);
+    cap_count.delete(frame);
+  endtask
+
+  task automatic ring_acquire();
+    while (ring_lock)
+      @(negedge ring_clk);
+    ring_lock = 1'b1;
+  endtask
+
+  task automatic ring_release();
+    ring_lock = 1'b0;
+  endtask
+
+  function automatic void frame_bytes(input logic [7:0] node, input logic [7:0] op,
+                                      input logic [15:0] address, input logic [31:0] value,
+                                      output logic [7:0] bytes[]);
+    bytes    = new[9];
+    bytes[0] = node;
+    bytes[1] = op;
+    bytes[2] = address[15:8];
+    bytes[3] = address[7:0];
+    bytes[4] = value[31:24];
+    bytes[5] = value[23:16];
+    bytes[6] = value[15:8];
+    bytes[7] = value[7:0];
+    bytes[8] = 8'(rnd()) | 8'h80;
+  endfunction
+
+  task automatic ring_access(input logic [7:0] node, input logic [7:0] op, input logic [15:0] address,
+                             input logic [31:0] value, output logic [31:0] read_data,
+                             output logic [7:0] status, input bit tolerant = 1'b0);
+    logic [7:0]  bytes[];
+    logic [71:0] data;
+    logic [8:0]  valid;
+    int          frame;
+    ring_acquire();
+    frame_bytes(node, op, address, value, bytes);
+    ring_send(bytes, range(1, 2), frame);
+    ring_collect(frame, 9, data, valid);
+    ring_release();
+    read_data = {data[39:32], data[47:40], data[55:48], data[63:56]};
+    status    = data[71:64];
+    if (valid !== 9'h1FF && !tolerant)
+      fail($sformatf("ring frame %0d: bytes dropped (%b)", frame, valid));
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    ring_access(NODE, RING_OP_READ, address, rnd(), value, status);
+  endtask
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] value, output logic [7:0] status);
+    logic [31:0] ignored;
+    ring_access(NODE, RING_OP_WRITE, address, value, ignored, status);
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] seen;
+    ring_read(address, seen);
+    if (seen !== value)
+      fail($sformatf("register %04h reads %08h, expected %08h", address, seen, value));
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    ring_read(REG_STATUS, value);
+  endtask
+
+  // Polls STATUS until the bit reads the given value
+  task automatic poll_status(input int index, input logic want, input int limit = 60);
+    logic [31:0] value;
+    for (int i = 0; i < limit; i++) begin
+      read_status(value);
+      if (value[index] === want)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d stayed at %b", index, !want));
+  endtask
+
+  // ==========================================================================
+  // Configuration, catalog and counters
+  // ==========================================================================
+  task automatic cfg_write(input logic [15:0] address, input logic [31:0] value);
+    logic [7:0] status;
+    ring_write(address, value, status);
+    if (address == REG_PROBE_GAP && value[15:0] != 0)
+      probes_off_after = 64'h7FFF_FFFF_FFFF_FFFF;
+  endtask
+
+  task automatic cfg_sync();
+    logic [31:0] value;
+    poll_status(3, 1'b0);
+    read_status(value);
+    if (value[0] !== 1'b1 && core_phase == 3 && core_cycle - running_since > 400)
+      fail($sformatf("STATUS %08h does not show the core running", value));
+    model.set_config(rr_def_weight, rr_def_window, rr_def_srtt, rr_max_weight, rr_max_window,
+                     rr_probe_gap);
+    cfg_active = 1'b0;
+    if (rr_probe_gap == 0)
+      probes_off_after = core_cycle + 40;
+  endtask
+
+  task automatic cat_sync();
+    poll_status(1, 1'b0);
+    model.cat_commit_all();
+    cat_active = 1'b0;
+  endtask
+
+  // Returns 1 when the catalog write started
+  task automatic cat_write(input int index, input cont_t value, input bit all_words, output bit done);
+    logic [7:0] status;
+    for (int word = 0; word < 4; word++)
+      if (all_words || rr_cat_data[word] != value[32 * word +: 32])
+        ring_write(REG_CAT_DATA0 + 16'(word), value[32 * word +: 32], status);
+    ring_write(REG_CAT_INDEX, 32'(index), status);
+    done = status == RING_ST_DONE;
+  endtask
+
+  task automatic cat_program(input int index, input cont_t value);
+    bit done;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      cat_write(index, value, attempt == 0 && index % 8 == 0, done);
+      if (done)
+        return;
+      poll_status(1, 1'b0);
+    end
+    fail($sformatf("catalog write of entry %0d never started", index));
+  endtask
+
+  function automatic cont_t container_for(int index, int round);
+    cont_t value;
+    for (int word = 0; word < 4; word++)
+      value[32 * word +: 32] = 32'(index * 32'h9E37_79B1 + word * 32'h7F4A_7C15 + round * 32'h0101_0F0F);
+    return value ^ (cont_t'(index) << 120);
+  endfunction
+
+  task automatic program_groups(int low, int high, int round = 0);
+    for (int group = low; group <= high; group++)
+      for (int path = 0; path < PATHS; path++)
+        cat_program(8 * group + path, container_for(8 * group + path, round));
+    cat_sync();
+  endtask
+
+  task automatic snapshot(output logic [31:0] values[COUNTERS], output bit done);
+    logic [7:0] status;
+    done = 1'b0;
+    for (int attempt = 0; attempt < 20 && !done; attempt++) begin
+      ring_write(REG_SNAPSHOT, rnd(), status);
+      done = status == RING_ST_DONE;
+      if (!done)
+        poll_status(2, 1'b0);
+    end
+    if (!done) begin
+      fail("SNAPSHOT never started");
+      return;
+    end
+    poll_status(2, 1'b0);
+    for (int c = 0; c < COUNTERS; c++)
+      ring_read(REG_COUNTER0 + 16'(c), values[c]);
+  endtask
+
+  // Compares the counters at a quiet point
+  task automatic check_counters();
+    logic [31:0] values[COUNTERS];
+    logic [31:0] sent_before = model.counter[C_PROBES_SENT];
+    logic [31:0] lost_before = model.counter[C_PROBES_LOST];
+    bit          done;
+    snapshot(values, done);
+    if (!done)
+      return;
+    for (int c = 0; c < C_PROBES_SENT; c++)
+      if (values[c] !== model.counter[c])
+        fail($sformatf("COUNTER%0d is %0d, expected %0d", c, values[c], model.counter[c]));
+    if (values[C_PROBES_SENT] < sent_before || values[C_PROBES_SENT] > model.counter[C_PROBES_SENT])
+      fail($sformatf("PROBES_SENT is %0d, requests seen %0d to %0d", values[C_PROBES_SENT], sent_before,
+                     model.counter[C_PROBES_SENT]));
+    if (values[C_PROBES_LOST] < lost_before)
+      fail($sformatf("PROBES_LOST is %0d, below the %0d already inferred", values[C_PROBES_LOST], lost_before));
+    else if (values[C_PROBES_LOST] > model.counter[C_PROBES_LOST]
+             && !model.pv_take_lost(int'(values[C_PROBES_LOST] - model.counter[C_PROBES_LOST])))
+      fail($sformatf("PROBES_LOST is %0d: %s", values[C_PROBES_LOST], model.pv_error));
+  endtask
+
+  // ==========================================================================
+  // Traffic control
+  // ==========================================================================
+  task automatic push_op(op_t op);
+    op_q.push_back(op);
+  endtask
+
+  task automatic push_desc(logic [95:0] desc);
+    op_t op = '0;
+    op.has_desc = 1'b1;
+    op.desc     = desc;
+    op_q.push_back(op);
+  endtask
+
+  task automatic push_fb(logic [63:0] fb);
+    op_t op = '0;
+    op.has_fb = 1'b1;
+    op.fb     = fb;
+    op_q.push_back(op);
+  endtask
+
+  // A descriptor whose draw is set when it is driven
+  task automatic push_draw(logic [49:0] key, int group, logic [19:0] cookie, logic [15:0] draw);
+    op_t op = '0;
+    op.has_desc = 1'b1;
+    op.desc     = make_desc(key, 5'(group), cookie, '0, 1'b0);
+    op.target   = 1'b1;
+    op.draw     = draw;
+    op_q.push_back(op);
+  endtask
+
+  task automatic drain_ops(int limit = 20000);
+    int waited = 0;
+    while (op_q.size() > 0 || drv_desc_busy || drv_fb_busy) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("operations not accepted");
+        return;
+      end
+    end
+  endtask
+
+  // Stops traffic and waits until every output has left
+  task automatic quiesce(int limit = 20000);
+    int waited = 0;
+    traffic_on = 1'b0;
+    drain_ops(limit);
+    ready_mode = 0;
+    while (expect_q.size() > 0 || case_mode && case_seen < case_due || hold_valid
+           || core_cycle - last_handshake < 24 || core_cycle - last_output < 4) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("outputs outstanding: %0d descriptors, %0d case lines", expect_q.size(), case_q.size()));
+        expect_q.delete();
+        case_q.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_traffic(int cycles);
+    traffic_on = 1'b1;
+    core_wait(cycles);
+    traffic_on = 1'b0;
+  endtask
+
+  function automatic void random_knobs(int level);
+    ready_mode       = range(0, 2);
+    ready_percent    = range(40, 100);
+    withdraw_pct     = chance(30) ? range(5, 40) : 0;
+    gap_pct          = range(0, 60);
+    gap_max          = range(1, 6);
+    both_pct         = range(0, 50);
+    fb_pct           = range(10, 50);
+    noalloc_pct      = range(0, 15);
+    sets_used        = range(1, 12);
+    set_base         = range(0, 31);
+    keys_per_set     = range(3, 7);
+    alias_pct        = range(0, 15);
+    stale_pct        = range(0, 30);
+    wrong_pct        = range(0, 10);
+    big_count_pct    = range(0, 10);
+    for (int k = 0; k < 4; k++)
+      kind_weight[k] = range(1, 10);
+    probe_return_pct = range(50, 95);
+    probe_wrong_pct  = range(0, 10);
+    if (level > 0) begin
+      sets_used    = range(1, 3);
+      keys_per_set = range(4, 6);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Start of a run
+  // ==========================================================================
+
+  // Both resets are asserted from time zero; the ring is released first so
+  // that the configuration below is in place when the core starts.
+  task automatic start_block(input logic [15:0] gap, input int ring_cycles = 16);
+    logic [7:0] status;
+    ring_wait(ring_cycles);
+    ring_rst_n = 1'b1;
+    ring_wait(12);
+    if (gap != PROBE_GAP_RST)
+      cfg_write(REG_PROBE_GAP, 32'(gap));
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_running();
+    cfg_sync();
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_wait(cycles);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_wait(cycles);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Resets the ring registers, then starts the core on them
+  task automatic restart_block(input logic [15:0] gap);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    ring_wait(16);
+    ring_rst_n = 1'b1;
+    ring_wait(12);
+    if (gap != PROBE_GAP_RST)
+      cfg_write(REG_PROBE_GAP, 32'(gap));
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_running();
+    cfg_sync();
+  endtask
+
+  `include "hoolock_pse_tb_tests.svh"
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(rnd());
+    #1;
+    $display("hoolock_pse_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload":   test_workload();
+      "cases":      test_cases();
+      "random":     test_random();
+      "probe":      test_probe();
+      "ring":       test_ring();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      default:      fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    core_wait(20);
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    real limit_ns = 3_000_000.0;
+    void'($value$plusargs("limit_ns=%f", limit_ns));
+    #(limit_ns);
+    fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+endmodule
