@@ -65,3 +65,14 @@ counts need global and detailed routing, which no run has reached yet.
      - 7,409.7
      - 8
      - place-3.rst
+
+2. Bench runs
+=============
+
+The sign-off bench run below is recorded separately.
+
+=======  =======  ===================  ================================
+Run      Commit   Result               Record
+=======  =======  ===================  ================================
+bench-1  b429139  2 of 10 runs pass    bench-1.rst
+=======  =======  ===================  ================================

@@ -535,6 +535,7 @@ module hoolock_pse_tb;
         drv_gap--;
       end else if (op_q.size() > 0 || traffic_on) begin
         drv_op = op_q.size() > 0 ? op_q.pop_front() : random_op();
+        if (case_mode) $display("DBG fetch %024h %b %b", drv_op.desc, drv_op.has_desc, drv_op.has_fb);
         if (drv_op.target)
           drv_op.desc[D_ENTROPY_LSB +: 16] = model.lfsr ^ drv_op.draw;
         drv_desc_busy = drv_op.has_desc;
@@ -1181,6 +1182,7 @@ module hoolock_pse_tb;
     op_t op = '0;
     op.has_desc = 1'b1;
     op.desc     = desc;
+    if (case_mode) $display("DBG push %024h size %0d", desc, op_q.size());
     op_q.push_back(op);
   endtask
 
