@@ -136,3 +136,34 @@ severity, the fix taken into the specification and what covers it.
      - Writes replace the status byte too, with DONE, NOT_READY or BAD_ADDR.
        A NOT_READY write has no effect and must be repeated.
      - bench runs test=ring and test=reset_core
+
+2. Changes after the review
+===========================
+
+One change to the plan came from the placement runs rather than from the
+review. It is listed below in the same form.
+
+.. list-table:: Changes found by runs
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - The plan lets a selection see the new weight of the operation two ahead,
+       so P had to form that word's product draw x weight and add it into the
+       nine candidate sums. Placed at SS, stage P missed the clock by 0.97 ns
+       (run place-1) and 0.44 ns with the delay mapping (run place-2).
+     - serious
+     - A pick uses the weights that the row had before the changes of the one
+       or two operations just ahead on the same row, unless one of them filled
+       the row. In-flight and window changes are still seen from every
+       operation ahead, so the one-cycle rule of the requirements holds. The
+       chosen word is written with every change in place, and weights move by
+       at most a factor of two per event, so the pick lags the weights by two
+       operations at most (specification, section 3.6).
+     - bench runs test=random and test=cases (bypass and pick cases), whose
+       model accepts exactly the picks that section 3.6 allows

@@ -53,6 +53,61 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]",
+          "fb_data[60]", "fb_data[61]", "fb_data[62]", "fb_data[63]"]
+reason = "reserved descriptor bits 95:92 and value bits 19:16 of feedback are ignored by the specification"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.meta"]
+reason = "raw core reset, synchronised in core_clk by two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.meta"]
+reason = "raw ring reset, synchronised in ring_clk by two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_arbiter.core_running",
+          "u_ring.u_config_cdc.want",
+          "u_ring.u_config_cdc.u_source.req", "u_ring.u_config_cdc.u_sink.ack",
+          "u_ring.u_catalog_cdc.u_source.req", "u_ring.u_catalog_cdc.u_sink.ack",
+          "u_ring.u_snapshot_cdc.u_source.req", "u_ring.u_snapshot_cdc.u_sink.ack"]
+reason = "level signals of the core-running flag, the copy request and the three four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_config_cdc.hold"]
+to     = ["u_ring.u_config_cdc.cfg_def_srtt", "u_ring.u_config_cdc.cfg_def_weight",
+          "u_ring.u_config_cdc.cfg_def_window", "u_ring.u_config_cdc.cfg_max_weight",
+          "u_ring.u_config_cdc.cfg_max_window", "u_ring.u_config_cdc.cfg_probe_gap"]
+reason = "held configuration, loaded only while its handshake is idle and taken by the core on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_catalog_cdc.cat_wr_data", "u_ring.u_catalog_cdc.cat_wr_index"]
+to     = ["u_core.u_catalog_unit.u_catalog.u_macro.wd_in", "u_core.u_catalog_unit.u_catalog.u_macro.addr_in"]
+reason = "held catalog entry, loaded only while its handshake is idle and written by the core after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_snapshot_cdc.hold"]
+to     = ["u_ring.u_snapshot_cdc.ring_counters"]
+reason = "counters held by the core on the synchronised request and copied by the ring on the synchronised acknowledge"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
