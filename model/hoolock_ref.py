@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import copy
 import os
 import sys
 
@@ -105,6 +106,10 @@ def pick(words, draw):
 # Selector model
 # -----------------------------------------------------------------------------
 
+class Ambiguous(Exception):
+    """A pick that depends on whether the weights of the two operations ahead are seen."""
+
+
 class Selector:
     """Processes operations one at a time in acceptance order."""
 
@@ -126,6 +131,26 @@ class Selector:
         self.lfsr = LFSR_RESET
         self.counters = [0] * COUNTERS
         self.scan = 0
+        self.recent = [None, None]
+        self.ambiguous = False
+
+    # The two operations ahead, for the weight exception of the pick
+    def remember(self, effect):
+        self.recent = [effect, self.recent[0]]
+
+    def pick_choices(self, row, draw):
+        words = self.words[row]
+        saved = [word.weight for word in words]
+        choices = [pick(words, draw)]
+        for effect in self.recent:
+            if effect is not None and effect[1] == row:
+                if effect[0] == "fill":
+                    break
+                words[effect[2]].weight = effect[3]
+            choices.append(pick(words, draw))
+        for word, weight in zip(words, saved):
+            word.weight = weight
+        return choices
 
     # Configuration, as copied into the core
     def ring_write(self, address, value):
@@ -176,6 +201,8 @@ class Selector:
         draw = self.lfsr ^ entropy
         self.lfsr = lfsr_next(self.lfsr)
 
+        self.ambiguous = False
+        filled = False
         way = None
         for candidate in range(WAYS):
             row = 4 * set_index + candidate
@@ -184,6 +211,7 @@ class Selector:
         if way is None:
             self.count(MISSES)
             if no_alloc:
+                self.remember(None)
                 return make_sel(SEL_NOENTRY, 0, cookie, 0)
             invalid = [w for w in range(WAYS) if not self.valid[4 * set_index + w]]
             way = invalid[0] if invalid else self.victim(set_index)
@@ -194,10 +222,17 @@ class Selector:
             self.words[row] = [Word(regs[REG_DEF_WEIGHT], regs[REG_DEF_WINDOW], regs[REG_DEF_SRTT],
                                     8 * group + path) for path in range(PATHS)]
             self.count(FILLS)
+            filled = True
         row = 4 * set_index + way
         self.touch(set_index, way)
 
-        path = pick(self.words[row], draw)
+        if filled:
+            path = pick(self.words[row], draw)
+        else:
+            choices = self.pick_choices(row, draw)
+            path = choices[0]
+            self.ambiguous = len(set(choices)) > 1
+        self.remember(("fill", row) if filled else None)
         if path is None:
             self.count(NO_PATH)
             return make_sel(SEL_NOPATH, row << 3, cookie, 0)
@@ -218,9 +253,11 @@ class Selector:
         width = 20 if kind == FB_PROBE else 24
         if not self.valid[row] or (key_check ^ self.tag[row]) & mask(width):
             self.count(FB_DROPPED)
+            self.remember(None)
             return
         self.count(FB_APPLIED)
         regs = self.registers
+        self.remember(None if kind == FB_PROBE else ("weight", row, handle & 7, word.weight))
 
         if kind != FB_PROBE:
             if count > word.inflight:
@@ -278,6 +315,13 @@ class Selector:
 #   E sel              expected output, in order
 #   C c0 .. c8         expected counters of the snapshot above
 
+def checked(model, desc):
+    sel = model.descriptor(desc)
+    if model.ambiguous:
+        raise Ambiguous("descriptor %024x: the pick depends on the weights of the operations ahead" % desc)
+    return sel
+
+
 def apply_op(model, fields):
     """Runs one operation line and returns the expected lines that follow it."""
     code = fields[0]
@@ -287,12 +331,12 @@ def apply_op(model, fields):
     elif code == "K":
         model.catalog[values[0]] = values[1]
     elif code in ("D", "I"):
-        return ["E %040x" % model.descriptor(values[0])]
+        return ["E %040x" % checked(model, values[0])]
     elif code == "F":
         model.feedback(values[0])
     elif code == "B":
         model.feedback(values[0])
-        return ["E %040x" % model.descriptor(values[1])]
+        return ["E %040x" % checked(model, values[1])]
     elif code == "V":
         lines = []
         for _ in range(values[0]):
@@ -347,9 +391,31 @@ class Case:
         return self.model.lfsr ^ draw
 
     def desc(self, key, group=0, cookie=0, draw=None, entropy=0, no_alloc=0, code="D"):
-        if draw is not None:
-            entropy = self.entropy_for(draw)
-        return self.emit("%s %024x" % (code, make_desc(key, group, cookie, entropy, no_alloc)))
+        """Emits a descriptor whose pick is the same whichever weights of the two
+        operations ahead it sees: a free entropy is changed, a set draw is moved
+        behind two dropped feedback events."""
+        for attempt in range(20):
+            if draw is not None:
+                entropy = self.entropy_for(draw)
+            saved = copy.deepcopy(self.model)
+            length = len(self.lines)
+            try:
+                return self.emit("%s %024x" % (code, make_desc(key, group, cookie, entropy, no_alloc)))
+            except Ambiguous:
+                self.model = saved
+                del self.lines[length:]
+                if draw is None and attempt < 16:
+                    entropy = (entropy * 0x9E37 + 0x3C5 + attempt) & 0xFFFF
+                else:
+                    self.separate()
+        raise SystemExit("case %s: no unambiguous pick for key %x" % (self.name, key))
+
+    def separate(self):
+        invalid = [row for row in range(ROWS) if not self.model.valid[row]]
+        row = invalid[0] if invalid else 0
+        check = 0 if invalid else (self.model.tag[0] ^ 0x800000) & mask(24)
+        for _ in range(2):
+            self.fb(FB_ACK, row << 3, check, 0)
 
     def fb(self, kind, handle, key_check, count=0, value=0):
         self.emit("F %016x" % make_fb(kind, handle, key_check, count, value))
@@ -514,7 +580,7 @@ def case_bypass():
     # full row: feedback then selection on the next cycle, and on one edge
     for path in range(PATHS):
         case.fb(FB_ACK, row << 3 | path, check, 1)
-        case.desc(key, cookie=0x10 + path, draw=0x8000)
+        case.desc(key, cookie=0x10 + path, draw=0xFFFF)
         case.desc(key, cookie=0x20 + path, draw=0x0000)
     for path in range(PATHS):
         fb = make_fb(FB_LOSS, row << 3 | path, check, 1)
@@ -523,12 +589,12 @@ def case_bypass():
     # window raised and lowered by the operation just ahead
     for path in (3, 0, 7):
         case.fb(FB_ACK, row << 3 | path, check, 0)
-        case.desc(key, cookie=0x40 + path, draw=0x4000)
+        case.desc(key, cookie=0x40 + path, draw=0x0000)
         case.fb(FB_ECN, row << 3 | path, check, 0)
-        case.desc(key, cookie=0x48 + path, draw=0x4000)
+        case.desc(key, cookie=0x48 + path, draw=0xFFFF)
         case.fb(FB_LOSS, row << 3 | path, check, 0)
-        case.desc(key, cookie=0x50 + path, draw=0xC000)
-        case.desc(key, cookie=0x58 + path, draw=0xC000)
+        case.desc(key, cookie=0x50 + path, draw=0x0000)
+        case.desc(key, cookie=0x58 + path, draw=0xFFFF)
 
     # selection then feedback on the chosen path
     for n in range(8):
@@ -730,7 +796,7 @@ def main():
             handle.write(case.text(command))
         names.append(path)
     with open(os.path.join(arguments.directory, "cases.list"), "w") as handle:
-        handle.write("\n".join(names) + "\n")
+        handle.write("# generated by %s\n" % command + "\n".join(names) + "\n")
     return 0
 
 

@@ -8,11 +8,13 @@
 BENCH_DIR   ?= build/bench
 PERIOD_NS   ?= 1.111
 THREADS     ?= 4
+OPT         ?= -O1
 
 RTL         ?= rtl/hoolock_pkg.sv $(filter-out rtl/hoolock_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard models/*.sv)
 TB          := tb/hoolock_tb_pkg.sv tb/hoolock_pse_tb.sv
 KIT_MODELS  ?= tb/hoolock_tb_icg.sv
-BINARY      := $(BENCH_DIR)/obj/hoolock_pse_tb
+OBJ_DIR     := $(BENCH_DIR)/obj
+BINARY      := $(OBJ_DIR)/hoolock_pse_tb
 
 RUNS := "+test=workload" \
         "+test=cases" \
@@ -28,27 +30,38 @@ RUNS := "+test=workload" \
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
+
+# The options follow the sign-off build, whose build time is measured here.
 $(BINARY): $(RTL) $(TB) $(KIT_MODELS) tb/hoolock_pse_tb_tests.svh
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module hoolock_pse_tb -Itb -Mdir $(BENCH_DIR)/obj -o hoolock_pse_tb \
+	@mkdir -p $(BENCH_DIR)
+	@start=$$(date +%s); \
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  --top-module hoolock_pse_tb -Itb -Mdir $(OBJ_DIR) -o hoolock_pse_tb \
 	  $(filter rtl/hoolock_pkg.sv,$(RTL)) tb/hoolock_tb_pkg.sv \
 	  $(filter-out rtl/hoolock_pkg.sv,$(RTL)) $(KIT_MODELS) tb/hoolock_pse_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
-	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+	  && $(MAKE) -s -C $(OBJ_DIR) -f Vhoolock_pse_tb.mk -j $(THREADS) OPT_FAST=$(OPT) OPT_GLOBAL=$(OPT) \
+	     >> $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1); \
+	echo "bench build $$(( $$(date +%s) - start )) s with $(THREADS) threads" | tee -a $(BENCH_DIR)/build.log
 
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
 .PHONY: bench run cases
 bench: $(BINARY)
-	@failed=0; for run in $(RUNS); do \
+	@failed=0; total=0; for run in $(RUNS); do \
 	  name=$$(echo $$run | sed 's/^+//; s/ +/,/g'); \
 	  start=$$(date +%s.%N); \
 	  $(BINARY) $$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1); \
 	  printf '%-48s %6.2f s  %s\n' "$$name" $$seconds "$${verdict:-no verdict}"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
-	done; exit $$failed
+	done; \
+	printf '%-48s %6.2f s\n' "all runs" $$total; exit $$failed
 
 run: $(BINARY)
 	$(BINARY) $(RUN) +period_ns=$(PERIOD_NS)

@@ -27,6 +27,7 @@ module hoolock_pse_tb;
   real   ring_period = 4.0;
   string test_name   = "";
   int    seed        = 1;
+  bit    trace       = 1'b0;
 
   // ==========================================================================
   // Ports
@@ -84,6 +85,8 @@ module hoolock_pse_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("max_errors=%d", bench_report::max_errors));
     ring_phase = 0.1 + 0.35 * (seed % 11);
   end
 
@@ -110,48 +113,30 @@ module hoolock_pse_tb;
   // ==========================================================================
   // Errors and end of run
   // ==========================================================================
-  int     errors     = 0;
   longint core_cycle = 0;
   longint ring_cycle = 0;
 
   task automatic finish_run();
-    $display("FIGURE cycles %0d", core_cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    bench_report::finish();
   endtask
 
   function automatic void fail(string message);
-    errors++;
-    $display("BENCH FAIL at %0.3f ns, core cycle %0d, ring cycle %0d: %s",
-             $realtime, core_cycle, ring_cycle, message);
-    if (errors >= 6) begin
-      $display("FIGURE cycles %0d", core_cycle);
-      $display("BENCH FAIL: %0d errors", errors);
-      $finish;
-    end
+    bench_report::fail(message);
   endfunction
 
   // ==========================================================================
-  // Random numbers (own generator, so a run repeats exactly)
+  // Random numbers
   // ==========================================================================
-  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
-
   function automatic int unsigned rnd();
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 7);
-    rng_state = rng_state ^ (rng_state << 17);
-    return rng_state[31:0] ^ rng_state[63:32];
+    return bench_random::next();
   endfunction
 
   function automatic int range(int low, int high);
-    return low + int'(rnd() % (high - low + 1));
+    return bench_random::range(low, high);
   endfunction
 
   function automatic bit chance(int percent);
-    return int'(rnd() % 100) < percent;
+    return bench_random::chance(percent);
   endfunction
 
   function automatic logic [63:0] rnd64();
@@ -161,7 +146,8 @@ module hoolock_pse_tb;
   // ==========================================================================
   // Model and shared state
   // ==========================================================================
-  selector_model model = new();
+  selector_model model  = new();
+  selector_model shadow = new();
 
   // Core reset phases: 0 not yet judged, 1 grace, 2 quiet, 3 running
   int      core_phase       = 0;
@@ -169,9 +155,28 @@ module hoolock_pse_tb;
   logic    judged           = 1'b0;
   longint  core_quiet_since = 0;
   longint  running_since    = 0;
-  int      core_starts      = 0;
 
-  expect_t expect_q[$];
+  // Accepted operations, scored in order as their outputs appear, because a
+  // pick may use or skip the weight changes of the two operations ahead
+  typedef struct packed {
+    logic        is_desc;
+    logic [95:0] data;
+    logic        isolated;
+    longint      accept;
+  } pending_t;
+
+  pending_t pending_q[$];
+  int       pending_desc   = 0;
+
+  // Input queue occupancy, predicted while nothing can stall the pipeline
+  logic     qp_synced      = 1'b0;
+  logic     qp_checking    = 1'b0;
+  logic     qp_expect      = 1'b0;
+  logic     qp_fill_q[$];
+  logic     qp_t_valid     = 1'b0;
+  logic     qp_t_fill      = 1'b0;
+  longint   qp_calm_since  = 0;
+  int       ready_checks   = 0;
   sel_t    case_q[$];
   logic    case_mode        = 1'b0;
   int      case_seen        = 0;
@@ -182,7 +187,6 @@ module hoolock_pse_tb;
   longint  last_ready_low   = 0;
   longint  last_output      = 0;
   int      latency_checks   = 0;
-  int      handshakes       = 0;
   logic    count_window     = 1'b0;
   int      window_ops       = 0;
 
@@ -310,7 +314,7 @@ module hoolock_pse_tb;
       check  = entry.key_check;
     end else begin
       logic [49:0] key = pick_key();
-      int          row = model.lookup(key);
+      int          row = shadow.lookup(key);
       handle = row >= 0 ? {7'(row), 3'(range(0, 7))} : 10'(rnd());
       check  = key[28:5];
     end
@@ -351,17 +355,19 @@ module hoolock_pse_tb;
   // ==========================================================================
   function automatic void core_reset_model();
     model.core_reset(core_cycle);
-    expect_q.delete();
+    shadow.core_reset(core_cycle);
+    pending_q.delete();
+    pending_desc = 0;
+    qp_synced    = 1'b0;
+    qp_fill_q.delete();
     hold_valid      = 1'b0;
     last_probe_pair = -1;
-    cat_active      = cat_active;
   endfunction
 
   function automatic void core_started();
-    core_starts++;
     running_since = core_cycle;
     model.set_config(rr_def_weight, rr_def_window, rr_def_srtt, rr_max_weight, rr_max_window,
-                     rr_probe_gap);
+                     rr_probe_gap, core_cycle);
   endfunction
 
   function automatic bit same_output(sel_t seen, expect_t item);
@@ -372,9 +378,25 @@ module hoolock_pse_tb;
     return item.alt_valid && seen === other;
   endfunction
 
+  // Feedback ahead of the next descriptor
+  function automatic void flush_feedback();
+    pending_t op;
+    while (pending_q.size() > 0 && !pending_q[0].is_desc) begin
+      logic applied;
+      op = pending_q[0];
+      pending_q.delete(0);
+      applied = model.feedback(op.data[63:0], op.accept);
+      if (trace)
+        $display("%0d scored %016h applied %b", core_cycle, op.data[63:0], applied);
+    end
+  endfunction
+
   function automatic void check_output(sel_t seen);
-    expect_t item;
+    expect_t  item;
+    pending_t op;
     logic [1:0] kind = seen[S_KIND_LSB +: 2];
+    if (trace)
+      $display("%0d out  %040h", core_cycle, seen);
     if (kind == SEL_PROBE) begin
       if (core_cycle > probes_off_after)
         fail($sformatf("probe request %040h while PROBE_GAP is 0", seen));
@@ -391,20 +413,32 @@ module hoolock_pse_tb;
       last_probe_pair  = int'(seen[S_HANDLE_LSB +: 10]);
       last_probe_cycle = core_cycle;
       probe_pool.push_back({seen[S_HANDLE_LSB +: 10], 4'd0, seen[S_COOKIE_LSB +: 20], core_cycle});
-    end else if (expect_q.size() == 0) begin
-      fail($sformatf("output %040h with no descriptor outstanding", seen));
     end else begin
-      item = expect_q.pop_front();
+      flush_feedback();
+      if (pending_q.size() == 0) begin
+        fail($sformatf("output %040h with no descriptor outstanding", seen));
+        return;
+      end
+      op = pending_q[0];
+      pending_q.delete(0);
+      pending_desc--;
+      item = model.descriptor(op.data, op.accept, seen, 1'b1);
+      if (model.pv_error != "") begin
+        fail(model.pv_error);
+        model.pv_error = "";
+      end
+      if (trace)
+        $display("%0d scored %024h expect %040h", core_cycle, op.data, item.data);
       if (!same_output(seen, item))
         fail($sformatf("output %040h, expected %040h (kind %0d handle %03h cookie %05h)", seen, item.data,
                        item.data[S_KIND_LSB +: 2], item.data[S_HANDLE_LSB +: 10], item.data[S_COOKIE_LSB +: 20]));
       if (item.fill)
         model.pv_fill(int'(item.fill_row), item.fill_tag, item.fill_group);
-      if (item.isolated && last_ready_low < item.accept_cycle) begin
+      if (op.isolated && last_ready_low < op.accept) begin
         latency_checks++;
-        if (core_cycle - item.accept_cycle != 9)
+        if (core_cycle - op.accept != 9)
           fail($sformatf("descriptor accepted in cycle %0d with empty queues left after %0d cycles, not 9",
-                         item.accept_cycle, core_cycle - item.accept_cycle));
+                         op.accept, core_cycle - op.accept));
       end
       if (kind == SEL_PATH || kind == SEL_NOPATH) begin
         fb_pool.push_back({item.data[S_HANDLE_LSB +: 10], item.key_check, core_cycle});
@@ -449,36 +483,86 @@ module hoolock_pse_tb;
   endfunction
 
   function automatic void take_inputs();
-    logic    fb_take   = fb_valid && fb_ready;
-    logic    desc_take = desc_valid && desc_ready;
-    expect_t item;
+    logic     fb_take   = fb_valid && fb_ready;
+    logic     desc_take = desc_valid && desc_ready;
+    pending_t op;
+    expect_t  item;
+    logic     hold;
+    logic     calm;
+
+    // ready follows the input queue occupancy after the previous edge
+    if (qp_checking) begin
+      ready_checks++;
+      if (desc_ready !== qp_expect)
+        fail($sformatf("desc_ready %b, but the input queue holds %0d operations after the previous edge",
+                       desc_ready, qp_fill_q.size()));
+    end
+
+    // The head of the queue is in A and leaves it for T, one per edge. A fill
+    // in T writes the tags at the next edge, and the head waits in A for it.
+    hold       = qp_t_valid && qp_t_fill;
+    qp_t_valid = !hold && qp_fill_q.size() > 0;
+    qp_t_fill  = qp_t_valid && qp_fill_q[0];
+    if (qp_t_valid)
+      qp_fill_q.delete(0);
 
     if (fb_take) begin
-      logic applied = model.feedback(fb_data, core_cycle);
+      op        = '0;
+      op.data   = {32'd0, fb_data};
+      op.accept = core_cycle;
+      pending_q.push_back(op);
+
+      // The scanner meets a probe return by timing, not in the order of the
+      // output stream. The probe view therefore takes it as it is accepted.
+      if (shadow.feedback(fb_data, core_cycle) && fb_data[F_KIND_LSB +: 2] == FB_PROBE)
+        model.pv_return(int'(fb_data[F_HANDLE_LSB +: 10]), core_cycle);
+      qp_fill_q.push_back(1'b0);
+      if (trace)
+        $display("%0d fb   %016h", core_cycle, fb_data);
     end
     if (desc_take) begin
-      item = model.descriptor(desc_data, core_cycle);
-      if (case_mode) $display("DBG accept %024h -> %040h phase %0d", desc_data, item.data, core_phase);
-      if (model.pv_error != "") begin
-        fail(model.pv_error);
-        model.pv_error = "";
-      end
-      item.isolated = core_phase == 3 && !fb_take && core_cycle - last_handshake > 4 && expect_q.size() == 0
-                      && !hold_valid && core_cycle - last_ready_low > 16 && !cat_active
-                      && core_cycle >= running_since;
-      expect_q.push_back(item);
+      item        = shadow.descriptor(desc_data, core_cycle, '0, 1'b0);
+      shadow.pv_error = "";
+      op          = '0;
+      op.is_desc  = 1'b1;
+      op.data     = desc_data;
+      op.accept   = core_cycle;
+      op.isolated = core_phase == 3 && !fb_take && core_cycle - last_handshake > 4 && pending_desc == 0
+                    && !hold_valid && core_cycle - last_ready_low > 16 && !cat_active
+                    && core_cycle >= running_since;
+      pending_q.push_back(op);
+      pending_desc++;
+      qp_fill_q.push_back(item.fill);
+      if (item.fill)
+        model.fills_in_flight[item.fill_row]++;
+      if (trace)
+        $display("%0d desc %024h", core_cycle, desc_data);
     end
     if (fb_take || desc_take) begin
       last_handshake = core_cycle;
-      handshakes += int'(fb_take) + int'(desc_take);
       if (count_window)
         window_ops += int'(fb_take) + int'(desc_take);
     end
+
+    // The prediction holds while the output has been ready for a while, so
+    // credits never run short, and no catalog write can force a slot.
+    calm = core_phase == 3 && core_cycle - last_ready_low > 24 && !cat_active;
+    if (!calm) begin
+      qp_synced     = 1'b0;
+      qp_calm_since = core_cycle;
+    end else if (!qp_synced && core_cycle - qp_calm_since > 24 && core_cycle - last_handshake > 8) begin
+      qp_synced  = 1'b1;
+      qp_fill_q.delete();
+      qp_t_valid = 1'b0;
+    end
+    qp_checking = qp_synced;
+    qp_expect   = qp_fill_q.size() <= 2;
   endfunction
 
   always @(posedge core_clk) begin
     logic quiet;
     core_cycle++;
+    bench_report::core_cycle = core_cycle;
 
     // ------------------------------------------------------------------------
     // Reset phases
@@ -534,10 +618,16 @@ module hoolock_pse_tb;
       if (drv_gap > 0) begin
         drv_gap--;
       end else if (op_q.size() > 0 || traffic_on) begin
-        drv_op = op_q.size() > 0 ? op_q.pop_front() : random_op();
-        if (case_mode) $display("DBG fetch %024h %b %b", drv_op.desc, drv_op.has_desc, drv_op.has_fb);
+        // A conditional pop_front of this wide struct returns the wrong value
+        // in Verilator 5.046, so the head is copied and then deleted.
+        if (op_q.size() > 0) begin
+          drv_op = op_q[0];
+          op_q.delete(0);
+        end else begin
+          drv_op = random_op();
+        end
         if (drv_op.target)
-          drv_op.desc[D_ENTROPY_LSB +: 16] = model.lfsr ^ drv_op.draw;
+          drv_op.desc[D_ENTROPY_LSB +: 16] = shadow.lfsr ^ drv_op.draw;
         drv_desc_busy = drv_op.has_desc;
         drv_fb_busy   = drv_op.has_fb;
         drv_gap       = drv_op.gap;
@@ -597,7 +687,6 @@ module hoolock_pse_tb;
   symbol_t      ring_drive   = '0;
   logic         idle_random  = 1'b0;
   int           next_frame   = 1;
-  logic         ring_lock    = 1'b0;
 
   // Register model of the ring side
   logic [7:0]   rr_def_weight = DEF_WEIGHT_RST;
@@ -626,6 +715,9 @@ module hoolock_pse_tb;
   logic [15:0]  ring_low_hist = '0;
   logic         ring_judged   = 1'b0;
   int           ring_phase_st = 0;
+  int           ring_low_edges = 0;
+  longint       status_sampled = 0;
+  logic         node_in_reset = 1'b1;
 
   // Results of frames, for the sequences
   logic [71:0]  cap_data  [int];
@@ -645,7 +737,6 @@ module hoolock_pse_tb;
   logic         pend_known      = 1'b0;
   int           snap_frame      = -1;
   logic         snap_started    = 1'b0;
-  int           cat_started     = 0;
 
   function automatic void ring_regs_default();
     rr_def_weight = DEF_WEIGHT_RST;
@@ -736,9 +827,8 @@ module hoolock_pse_tb;
       if (status == RING_ST_DONE) begin
         for (int i = 0; i < CAT_ENTRIES; i++)
           if (i != pend_cat_index)
-            model.cat_commit(i);
+            model.cat_commit(i, core_cycle);
         cat_active = 1'b1;
-        cat_started++;
       end else begin
         rr_cat_index                    = pend_cat_prev;
         model.cat_value[pend_cat_index] = pend_value;
@@ -814,15 +904,24 @@ module hoolock_pse_tb;
     logic [7:0]   in_data;
     ring_expect_t item;
     ring_cycle++;
+    bench_report::ring_cycle = ring_cycle;
 
     in_valid      = ring_in_valid;
     in_data       = ring_in_data;
     ring_low_hist = {ring_low_hist[14:0], ring_rst_n !== 1'b1};
+    if (trace)
+      $display("%0d ring reset_n %b in %b/%02h out %b/%02h frame %0d byte %0d", ring_cycle, ring_rst_n, in_valid,
+               in_data, ring_out_valid, ring_out_data, ring_drive.frame, ring_drive.pos);
 
     // ------------------------------------------------------------------------
     // Node model
     // ------------------------------------------------------------------------
-    if (ring_rst_n !== 1'b1) begin
+    // The node keeps running while the raw reset passes its two synchroniser
+    // stages, and still executes a frame that ends in those edges.
+    ring_low_edges = ring_rst_n !== 1'b1 ? ring_low_edges + 1 : 0;
+    node_in_reset  = ring_low_edges > 2;
+
+    if (node_in_reset) begin
       if (ring_phase_st != 1)
         ring_regs_default();
       ring_phase_st = 1;
@@ -837,12 +936,17 @@ module hoolock_pse_tb;
       if (nm_run && !in_valid) begin
         if (nm_unsure && nm_node == NODE && nm_op == RING_OP_WRITE)
           rr_trust = 1'b0;
-        if (nm_pos == 8 && nm_node == NODE && !nm_unsure && ring_exp.size() > 0) begin
+        if (nm_pos == 8 && nm_node == NODE && ring_exp.size() > 0) begin
           automatic int last = ring_exp.size() - 1;
           if (nm_op == RING_OP_READ) begin
             ring_exp[last].data = nm_rstatus;
+          end else if (nm_op == RING_OP_WRITE && nm_unsure) begin
+            ring_exp[last].mode = M_ANY;
           end else if (nm_op == RING_OP_WRITE) begin
-            automatic int mode = write_register(nm_addr, nm_wdata, ring_exp[last].frame);
+            automatic int mode;
+            if (ring_rst_n !== 1'b1 && (nm_addr == REG_CAT_INDEX || nm_addr == REG_SNAPSHOT))
+              fail($sformatf("bench cannot judge a write of %04h that ends as a ring reset starts", nm_addr));
+            mode = write_register(nm_addr, nm_wdata, ring_exp[last].frame);
             if (mode == M_START)
               ring_exp[last].mode = M_START;
             else
@@ -881,20 +985,23 @@ module hoolock_pse_tb;
         endcase
         if (nm_pos >= 4 && nm_pos <= 7)
           nm_wdata[8 * (7 - nm_pos) +: 8] = in_data;
+        if (nm_pos == 4 && nm_node == NODE && nm_op == RING_OP_READ && nm_addr == REG_STATUS)
+          status_sampled = core_cycle;
         if (nm_node == NODE && nm_op == RING_OP_READ && nm_pos >= 4 && nm_pos <= 7) begin
           item.data = nm_rdata[8 * (7 - nm_pos) +: 8];
           item.mode = (nm_rmode == M_LOW4 && nm_pos != 7) ? M_EXACT : nm_rmode;
           if (!rr_trust)
             item.mode = M_DATA;
         end
-        if (nm_unsure)
-          item.mode = M_ANY;
+        // A run that starts as the node leaves reset may be executed or
+        // passed on untouched, and each byte is judged as either.
+        item.relaxed = nm_unsure;
       end
       nm_prev = in_valid;
       ring_exp.push_back(item);
     end
 
-    if (ring_rst_n !== 1'b1) begin
+    if (node_in_reset) begin
       item       = '0;
       item.valid = 1'b0;
       item.raw   = in_data;
@@ -908,14 +1015,18 @@ module hoolock_pse_tb;
     // ------------------------------------------------------------------------
     // Output two cycles behind the input
     // ------------------------------------------------------------------------
-    if (ring_exp.size() > 2)
-      ring_compare(ring_exp.pop_front());
+    if (ring_exp.size() > 2) begin
+      item = ring_exp[0];
+      ring_exp.delete(0);
+      ring_compare(item);
+    end
 
     // ------------------------------------------------------------------------
     // Driver
     // ------------------------------------------------------------------------
     if (ring_q.size() > 0) begin
-      ring_drive = ring_q.pop_front();
+      ring_drive = ring_q[0];
+      ring_q.delete(0);
     end else begin
       ring_drive       = '0;
       ring_drive.data  = idle_random ? 8'(rnd()) : 8'd0;
@@ -951,88 +1062,142 @@ module hoolock_pse_tb;
   // ==========================================================================
   // Ring access
   // ==========================================================================
-  task automatic ring_send(input logic [7:0] bytes[], input int idle, output int frame);
-    symbol_t symbol;
-    frame = next_frame;
-    next_frame++;
-    foreach (bytes[i]) begin
-      symbol       = '0;
-      symbol.valid = 1'b1;
-      symbol.data  = bytes[i];
-      symbol.frame = frame;
-      symbol.pos   = i;
-      ring_q.push_back(symbol);
-    end
-    for (int i = 0; i < idle; i++) begin
-      symbol       = '0;
-      symbol.data  = idle_random ? 8'(rnd()) : 8'd0;
-      symbol.frame = frame;
-      symbol.pos   = bytes.size() + i;
-      ring_q.push_back(symbol);
-    end
-  endtask
 
-  task automatic ring_collect(input int frame, input int symbols, output logic [71:0] data,
-                              output logic [8:0] valid);
-    int waited = 0;
-    while (!cap_count.exists(frame) || cap_count[frame] < symbols) begin
-      @(negedge ring_clk);
-      waited++;
-      if (waited > 400) begin
-        fail($sformatf("ring frame %0d did not come back", frame));
-        data  = '0;
-        valid = '0;
-        return;
-      end
-    end
-    data  = cap_data[frame];
-    valid = cap_valid[frame];
-    cap_data.delete(frame);
-    cap_valid.delete(frame);
-    cap_count.delete(frame);
-  endtask
+  // One server process sends every frame. Its send and collect code is then
+  // built once, and callers only queue a request and wait for the answer.
+  typedef struct {
+    logic         raw;
+    logic [191:0] bytes;
+    int           length;
+    int           idle;
+    logic         tolerant;
+    logic [7:0]   node;
+    logic [7:0]   op;
+    logic [15:0]  address;
+    logic [31:0]  value;
+  } ring_request_t;
 
-  task automatic ring_acquire();
-    while (ring_lock)
-      @(negedge ring_clk);
-    ring_lock = 1'b1;
-  endtask
+  ring_request_t ring_request_q[$];
+  int            ring_tickets = 0;
+  int            ring_served  = 0;
+  logic [71:0]   ring_answer_data  [int];
+  logic [8:0]    ring_answer_valid [int];
+  event          ring_kick;
+  event          ring_answered;
 
-  task automatic ring_release();
-    ring_lock = 1'b0;
-  endtask
+  function automatic logic [191:0] frame_vector(input logic [7:0] node, input logic [7:0] op,
+                                                input logic [15:0] address, input logic [31:0] value);
+    logic [191:0] bytes = '0;
+    bytes[71:0] = {8'(rnd()) | 8'h80, value[7:0], value[15:8], value[23:16], value[31:24],
+                   address[7:0], address[15:8], op, node};
+    return bytes;
+  endfunction
 
   function automatic void frame_bytes(input logic [7:0] node, input logic [7:0] op,
                                       input logic [15:0] address, input logic [31:0] value,
                                       output logic [7:0] bytes[]);
-    bytes    = new[9];
-    bytes[0] = node;
-    bytes[1] = op;
-    bytes[2] = address[15:8];
-    bytes[3] = address[7:0];
-    bytes[4] = value[31:24];
-    bytes[5] = value[23:16];
-    bytes[6] = value[15:8];
-    bytes[7] = value[7:0];
-    bytes[8] = 8'(rnd()) | 8'h80;
+    logic [191:0] packed_bytes = frame_vector(node, op, address, value);
+    bytes = new[9];
+    foreach (bytes[i])
+      bytes[i] = packed_bytes[8 * i +: 8];
   endfunction
+
+  task automatic ring_request(input ring_request_t request, output logic [71:0] data, output logic [8:0] valid);
+    int ticket = ring_tickets;
+    ring_tickets++;
+    ring_request_q.push_back(request);
+    -> ring_kick;
+    while (ring_served <= ticket)
+      @(ring_answered);
+    data  = ring_answer_data[ticket];
+    valid = ring_answer_valid[ticket];
+    ring_answer_data.delete(ticket);
+    ring_answer_valid.delete(ticket);
+  endtask
+
+  initial begin
+    ring_request_t request;
+    symbol_t       symbol;
+    int            frame;
+    int            symbols;
+    int            waited;
+    logic [8:0]    wanted;
+    forever begin
+      while (ring_request_q.size() == 0)
+        @(ring_kick);
+      request = ring_request_q[0];
+      ring_request_q.delete(0);
+
+      // send
+      frame = next_frame;
+      next_frame++;
+      if (!request.raw) begin
+        request.bytes  = frame_vector(request.node, request.op, request.address, request.value);
+        request.length = 9;
+        request.idle   = range(1, 2);
+      end
+      for (int i = 0; i < request.length + request.idle; i++) begin
+        symbol       = '0;
+        symbol.valid = i < request.length;
+        symbol.data  = i < request.length ? request.bytes[8 * i +: 8] : idle_random ? 8'(rnd()) : 8'd0;
+        symbol.frame = frame;
+        symbol.pos   = i;
+        ring_q.push_back(symbol);
+      end
+
+      // collect
+      symbols = request.length + request.idle;
+      waited  = 0;
+      while ((!cap_count.exists(frame) || cap_count[frame] < symbols) && waited <= 400) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      if (waited > 400) begin
+        fail($sformatf("ring frame %0d did not come back", frame));
+        ring_answer_data[ring_served]  = '0;
+        ring_answer_valid[ring_served] = '0;
+      end else begin
+        ring_answer_data[ring_served]  = cap_data[frame];
+        ring_answer_valid[ring_served] = cap_valid[frame];
+      end
+      wanted = request.length >= 9 ? 9'h1FF : 9'((1 << request.length) - 1);
+      if ((ring_answer_valid[ring_served] & wanted) !== wanted && !request.tolerant)
+        fail($sformatf("ring frame %0d: bytes dropped (%b)", frame, ring_answer_valid[ring_served]));
+      cap_data.delete(frame);
+      cap_valid.delete(frame);
+      cap_count.delete(frame);
+      ring_served++;
+      -> ring_answered;
+    end
+  end
 
   task automatic ring_access(input logic [7:0] node, input logic [7:0] op, input logic [15:0] address,
                              input logic [31:0] value, output logic [31:0] read_data,
                              output logic [7:0] status, input bit tolerant = 1'b0);
-    logic [7:0]  bytes[];
-    logic [71:0] data;
-    logic [8:0]  valid;
-    int          frame;
-    ring_acquire();
-    frame_bytes(node, op, address, value, bytes);
-    ring_send(bytes, range(1, 2), frame);
-    ring_collect(frame, 9, data, valid);
-    ring_release();
+    ring_request_t request = '{default: '0};
+    logic [71:0]   data;
+    logic [8:0]    valid;
+    request.node     = node;
+    request.op       = op;
+    request.address  = address;
+    request.value    = value;
+    request.tolerant = tolerant;
+    ring_request(request, data, valid);
     read_data = {data[39:32], data[47:40], data[55:48], data[63:56]};
     status    = data[71:64];
-    if (valid !== 9'h1FF && !tolerant)
-      fail($sformatf("ring frame %0d: bytes dropped (%b)", frame, valid));
+  endtask
+
+  task automatic ring_raw(input logic [7:0] bytes[], input int idle, input bit tolerant = 1'b1);
+    ring_request_t request = '{default: '0};
+    logic [71:0]   data;
+    logic [8:0]    valid;
+    request.raw      = 1'b1;
+    request.length   = bytes.size();
+    request.idle     = idle;
+    request.tolerant = tolerant;
+    foreach (bytes[i])
+      request.bytes[8 * i +: 8] = bytes[i];
+    ring_request(request, data, valid);
   endtask
 
   task automatic ring_read(input logic [15:0] address, output logic [31:0] value);
@@ -1057,7 +1222,7 @@ module hoolock_pse_tb;
   endtask
 
   // Polls STATUS until the bit reads the given value
-  task automatic poll_status(input int index, input logic want, input int limit = 60);
+  task automatic poll_status_body(input int index, input logic want, input int limit = 60);
     logic [31:0] value;
     for (int i = 0; i < limit; i++) begin
       read_status(value);
@@ -1077,22 +1242,22 @@ module hoolock_pse_tb;
       probes_off_after = 64'h7FFF_FFFF_FFFF_FFFF;
   endtask
 
-  task automatic cfg_sync();
+  task automatic cfg_sync_body();
     logic [31:0] value;
-    poll_status(3, 1'b0);
+    poll_status_body(3, 1'b0);
     read_status(value);
     if (value[0] !== 1'b1 && core_phase == 3 && core_cycle - running_since > 400)
       fail($sformatf("STATUS %08h does not show the core running", value));
     model.set_config(rr_def_weight, rr_def_window, rr_def_srtt, rr_max_weight, rr_max_window,
-                     rr_probe_gap);
+                     rr_probe_gap, core_cycle);
     cfg_active = 1'b0;
     if (rr_probe_gap == 0)
       probes_off_after = core_cycle + 40;
   endtask
 
-  task automatic cat_sync();
-    poll_status(1, 1'b0);
-    model.cat_commit_all();
+  task automatic cat_sync_body();
+    poll_status_body(1, 1'b0);
+    model.cat_commit_all(status_sampled);
     cat_active = 1'b0;
   endtask
 
@@ -1106,13 +1271,13 @@ module hoolock_pse_tb;
     done = status == RING_ST_DONE;
   endtask
 
-  task automatic cat_program(input int index, input cont_t value);
+  task automatic cat_program_body(input int index, input cont_t value);
     bit done;
     for (int attempt = 0; attempt < 40; attempt++) begin
       cat_write(index, value, attempt == 0 && index % 8 == 0, done);
       if (done)
         return;
-      poll_status(1, 1'b0);
+      poll_status_body(1, 1'b0);
     end
     fail($sformatf("catalog write of entry %0d never started", index));
   endtask
@@ -1138,23 +1303,26 @@ module hoolock_pse_tb;
       ring_write(REG_SNAPSHOT, rnd(), status);
       done = status == RING_ST_DONE;
       if (!done)
-        poll_status(2, 1'b0);
+        poll_status_body(2, 1'b0);
     end
     if (!done) begin
       fail("SNAPSHOT never started");
       return;
     end
-    poll_status(2, 1'b0);
+    poll_status_body(2, 1'b0);
     for (int c = 0; c < COUNTERS; c++)
       ring_read(REG_COUNTER0 + 16'(c), values[c]);
   endtask
 
   // Compares the counters at a quiet point
-  task automatic check_counters();
+  task automatic check_counters_body();
     logic [31:0] values[COUNTERS];
-    logic [31:0] sent_before = model.counter[C_PROBES_SENT];
-    logic [31:0] lost_before = model.counter[C_PROBES_LOST];
+    logic [31:0] sent_before;
+    logic [31:0] lost_before;
     bit          done;
+    flush_feedback();
+    sent_before = model.counter[C_PROBES_SENT];
+    lost_before = model.counter[C_PROBES_LOST];
     snapshot(values, done);
     if (!done)
       return;
@@ -1168,7 +1336,8 @@ module hoolock_pse_tb;
       fail($sformatf("PROBES_LOST is %0d, below the %0d already inferred", values[C_PROBES_LOST], lost_before));
     else if (values[C_PROBES_LOST] > model.counter[C_PROBES_LOST]
              && !model.pv_take_lost(int'(values[C_PROBES_LOST] - model.counter[C_PROBES_LOST])))
-      fail($sformatf("PROBES_LOST is %0d: %s", values[C_PROBES_LOST], model.pv_error));
+      fail($sformatf("PROBES_LOST is %0d, %0d inferred before: %s", values[C_PROBES_LOST], lost_before,
+                     model.pv_error));
   endtask
 
   // ==========================================================================
@@ -1182,7 +1351,6 @@ module hoolock_pse_tb;
     op_t op = '0;
     op.has_desc = 1'b1;
     op.desc     = desc;
-    if (case_mode) $display("DBG push %024h size %0d", desc, op_q.size());
     op_q.push_back(op);
   endtask
 
@@ -1216,22 +1384,111 @@ module hoolock_pse_tb;
   endtask
 
   // Stops traffic and waits until every output has left
-  task automatic quiesce(int limit = 20000);
+  task automatic quiesce_body(int limit = 20000);
     int waited = 0;
     traffic_on = 1'b0;
     drain_ops(limit);
     ready_mode = 0;
-    while (expect_q.size() > 0 || case_mode && case_seen < case_due || hold_valid
+    while (pending_desc > 0 || case_mode && case_seen < case_due || hold_valid
            || core_cycle - last_handshake < 24 || core_cycle - last_output < 4) begin
       @(negedge core_clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("outputs outstanding: %0d descriptors, %0d case lines", expect_q.size(), case_q.size()));
-        expect_q.delete();
+        fail($sformatf("outputs outstanding: %0d descriptors, %0d case lines", pending_desc, case_q.size()));
+        pending_q.delete();
+        pending_desc = 0;
         case_q.delete();
         return;
       end
     end
+    flush_feedback();
+  endtask
+
+  // ==========================================================================
+  // Procedure server
+  // ==========================================================================
+
+  // The long procedures run in this one process and are built once. Callers
+  // queue a request and wait for it, which costs no simulated time.
+  localparam int P_POLL_STATUS    = 0;
+  localparam int P_CFG_SYNC       = 1;
+  localparam int P_CAT_SYNC       = 2;
+  localparam int P_CAT_PROGRAM    = 3;
+  localparam int P_CHECK_COUNTERS = 4;
+  localparam int P_QUIESCE        = 5;
+
+  typedef struct {
+    int    kind;
+    int    number;
+    int    limit;
+    logic  want;
+    cont_t value;
+  } procedure_t;
+
+  procedure_t procedure_q[$];
+  int         procedure_tickets = 0;
+  int         procedure_served  = 0;
+  event       procedure_kick;
+  event       procedure_answered;
+
+  initial begin
+    procedure_t request;
+    forever begin
+      while (procedure_q.size() == 0)
+        @(procedure_kick);
+      request = procedure_q[0];
+      procedure_q.delete(0);
+      case (request.kind)
+        P_POLL_STATUS:    poll_status_body(request.number, request.want, request.limit);
+        P_CFG_SYNC:       cfg_sync_body();
+        P_CAT_SYNC:       cat_sync_body();
+        P_CAT_PROGRAM:    cat_program_body(request.number, request.value);
+        P_CHECK_COUNTERS: check_counters_body();
+        default:          quiesce_body(request.limit);
+      endcase
+      procedure_served++;
+      -> procedure_answered;
+    end
+  end
+
+  task automatic procedure(input int kind, input int number = 0, input int limit = 0, input logic want = 1'b0,
+                           input cont_t value = '0);
+    procedure_t request;
+    int         ticket = procedure_tickets;
+    request.kind   = kind;
+    request.number = number;
+    request.limit  = limit;
+    request.want   = want;
+    request.value  = value;
+    procedure_tickets++;
+    procedure_q.push_back(request);
+    -> procedure_kick;
+    while (procedure_served <= ticket)
+      @(procedure_answered);
+  endtask
+
+  task automatic poll_status(input int index, input logic want, input int limit = 60);
+    procedure(P_POLL_STATUS, index, limit, want);
+  endtask
+
+  task automatic cfg_sync();
+    procedure(P_CFG_SYNC);
+  endtask
+
+  task automatic cat_sync();
+    procedure(P_CAT_SYNC);
+  endtask
+
+  task automatic cat_program(input int index, input cont_t value);
+    procedure(P_CAT_PROGRAM, index, 0, 1'b0, value);
+  endtask
+
+  task automatic check_counters();
+    procedure(P_CHECK_COUNTERS);
+  endtask
+
+  task automatic quiesce(int limit = 20000);
+    procedure(P_QUIESCE, 0, limit);
   endtask
 
   task automatic run_traffic(int cycles);
@@ -1320,29 +1577,40 @@ module hoolock_pse_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
+  event start_test;
+
   initial begin
-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    bench_random::state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(rnd());
     #1;
     $display("hoolock_pse_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload":   test_workload();
-      "cases":      test_cases();
-      "random":     test_random();
-      "probe":      test_probe();
-      "ring":       test_ring();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      default:      fail($sformatf("unknown test '%s'", test_name));
-    endcase
-    core_wait(20);
-    finish_run();
+    if (!(test_name inside {"workload", "cases", "random", "probe", "ring", "reset_core", "reset_ring",
+                            "reset_both"})) begin
+      fail($sformatf("unknown test '%s'", test_name));
+      finish_run();
+    end
+    -> start_test;
   end
+
+  task automatic end_test();
+    core_wait(20);
+    $display("FIGURE ready_checks %0d", ready_checks);
+    finish_run();
+  endtask
+
+  // One process per program, each built as its own function
+  initial begin @(start_test); if (test_name == "workload")   begin test_workload();   end_test(); end end
+  initial begin @(start_test); if (test_name == "cases")      begin test_cases();      end_test(); end end
+  initial begin @(start_test); if (test_name == "random")     begin test_random();     end_test(); end end
+  initial begin @(start_test); if (test_name == "probe")      begin test_probe();      end_test(); end end
+  initial begin @(start_test); if (test_name == "ring")       begin test_ring();       end_test(); end end
+  initial begin @(start_test); if (test_name == "reset_core") begin test_reset_core(); end_test(); end end
+  initial begin @(start_test); if (test_name == "reset_ring") begin test_reset_ring(); end_test(); end end
+  initial begin @(start_test); if (test_name == "reset_both") begin test_reset_both(); end_test(); end end
 
   // Watchdog
   initial begin
-    real limit_ns = 3_000_000.0;
+    real limit_ns = 400_000.0;
     void'($value$plusargs("limit_ns=%f", limit_ns));
     #(limit_ns);
     fail("watchdog: run did not finish");

@@ -39,6 +39,30 @@
     quiesce();
   endtask
 
+  // Fills a fresh destination, selects until its paths run deep, then sends
+  // feedback and a selection together, with some counts beyond inflight
+  task automatic deep_row(int selections, int pairs);
+    logic [49:0] key = fresh_key();
+    int          row;
+    op_t         op;
+    for (int n = 0; n < selections; n++)
+      push_desc(make_desc(key, 5'(group_low), 20'(n), 16'(rnd()), 1'b0));
+    quiesce();
+    row = model.lookup(key);
+    if (row < 0)
+      return;
+    for (int n = 0; n < pairs; n++) begin
+      op          = '0;
+      op.has_fb   = 1'b1;
+      op.has_desc = 1'b1;
+      op.fb       = make_fb(chance(90) ? FB_ACK : FB_ECN, {7'(row), 3'(range(0, 7))}, key[28:5],
+                            chance(30) ? 8'(rnd()) : 8'(range(0, 3)), 20'(rnd()));
+      op.desc     = make_desc(key, 5'(group_low), 20'(n), 16'(rnd()), 1'b0);
+      push_op(op);
+    end
+    quiesce();
+  endtask
+
   task automatic read_counters(output logic [31:0] values[COUNTERS]);
     for (int c = 0; c < COUNTERS; c++)
       ring_read(REG_COUNTER0 + 16'(c), values[c]);
@@ -239,7 +263,7 @@
       return;
     end
     while ($fgets(line, list) > 0) begin
-      if ($sscanf(line, "%s", path) == 1 && path.len() > 0) begin
+      if ($sscanf(line, "%s", path) == 1 && path.len() > 0 && path[0] != "#") begin
         run_case(path);
         count++;
       end
@@ -282,6 +306,29 @@
         cat_sync();
       check_counters();
     end
+
+    // fresh rows with narrow windows, where the selections just behind a
+    // fill make its paths ineligible one by one
+    cfg_write(REG_DEF_WINDOW, 32'(range(1, 2)));
+    cfg_write(REG_DEF_WEIGHT, 32'(range(1, 255)));
+    cfg_sync();
+    group_low = 0;
+    for (int n = 0; n < 16; n++)
+      probe_defaults(range(3, 20));
+    check_counters();
+
+    // deep rows, where inflight passes 128 and weight sums pass 256
+    cfg_write(REG_DEF_WINDOW, 32'd255);
+    cfg_write(REG_MAX_WINDOW, 32'd255);
+    cfg_write(REG_DEF_WEIGHT, 32'(range(64, 255)));
+    cfg_write(REG_MAX_WEIGHT, 32'd255);
+    cfg_sync();
+    model.peak_inflight = 0;
+    deep_row(1400, 400);
+    check_counters();
+    $display("FIGURE peak_inflight %0d", model.peak_inflight);
+    if (model.peak_inflight < 128)
+      fail($sformatf("deep rows reached an inflight of only %0d", model.peak_inflight));
     $display("FIGURE latency_checks %0d", latency_checks);
   endtask
 
@@ -329,6 +376,29 @@
       core_wait(1500);
     end
     traffic_on = 1'b0;
+
+    // operations aimed just ahead of the scanner, so that visits meet
+    // feedback and selections on their own row and path
+    drain_ops();
+    ready_mode = 0;
+    for (int n = 0; n < 600; n++) begin
+      int  pair = (model.pv_next + range(2, 12)) % PAIRS;
+      int  row  = pair / PATHS;
+      op_t op   = '0;
+      if (!shadow.valid[row])
+        continue;
+      op.gap = range(1, 2);
+      if (chance(70)) begin
+        op.has_fb = 1'b1;
+        op.fb     = make_fb(chance(50) ? FB_ACK : FB_PROBE, 10'(pair), shadow.tag[row][23:0], 8'(range(0, 1)),
+                            20'(rnd()));
+      end else begin
+        op.has_desc = 1'b1;
+        op.desc     = make_desc({shadow.tag[row], 5'(row / WAYS)}, 5'(row % WAYS), 20'(n), 16'(rnd()), 1'b0);
+      end
+      push_op(op);
+      drain_ops(200);
+    end
     cfg_write(REG_PROBE_GAP, 32'd0);
     cfg_sync();
     quiesce();
@@ -376,16 +446,6 @@
   // ==========================================================================
   // Register ring
   // ==========================================================================
-  task automatic ring_raw(input logic [7:0] bytes[], input int idle, input bit tolerant = 1'b1);
-    logic [71:0] data;
-    logic [8:0]  valid;
-    int          frame;
-    ring_acquire();
-    ring_send(bytes, idle, frame);
-    ring_collect(frame, bytes.size() + idle, data, valid);
-    ring_release();
-  endtask
-
   task automatic ring_registers();
     logic [31:0] value;
     logic [7:0]  status;
@@ -822,7 +882,8 @@
   endtask
 
   task automatic test_reset_ring();
-    logic [7:0] status;
+    logic [7:0]  status;
+    logic [31:0] value;
     start_block(PROBE_GAP_RST);
     program_groups(0, 3);
     idle_random = 1'b1;
@@ -843,7 +904,10 @@
       join_none
       ring_wait(range(0, 24));
       ring_reset_pulse(range(16, 20));
+
+      // a read in the first cycles after the reset ends, judged byte by byte
       ring_wait(range(0, 3));
+      ring_access(NODE, RING_OP_READ, REG_ID, rnd(), value, status, 1'b1);
       expect_read(REG_ID, ID_VALUE);
       core_wait(range(100, 300));
       quiesce();

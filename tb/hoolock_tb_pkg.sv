@@ -40,8 +40,6 @@ package hoolock_tb_pkg;
     logic [44:0] fill_tag;
     logic [4:0]  fill_group;
     logic [23:0] key_check;
-    logic        isolated;
-    longint      accept_cycle;
   } expect_t;
 
   function automatic logic [15:0] lfsr_next(logic [15:0] value);
@@ -62,6 +60,55 @@ package hoolock_tb_pkg;
                                           logic [7:0] count, logic [19:0] value);
     return {value, count, key_check, handle, kind};
   endfunction
+
+  // ==========================================================================
+  // Random numbers (own generator, so a run repeats exactly)
+  // ==========================================================================
+  class bench_random;
+    static logic [63:0] state = 64'h9E37_79B9_7F4A_7C15;
+
+    static function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[31:0] ^ state[63:32];
+    endfunction
+
+    static function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    static function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Failures and verdict
+  // ==========================================================================
+  class bench_report;
+    static int     errors     = 0;
+    static int     max_errors = 6;
+    static longint core_cycle = 0;
+    static longint ring_cycle = 0;
+
+    static function void finish();
+      $display("FIGURE cycles %0d", core_cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    endfunction
+
+    static function void fail(string message);
+      errors++;
+      $display("BENCH FAIL at %0.3f ns, core cycle %0d, ring cycle %0d: %s",
+               $realtime, core_cycle, ring_cycle, message);
+      if (errors >= max_errors)
+        finish();
+    endfunction
+  endclass
 
   // ==========================================================================
   // Selector model
@@ -93,6 +140,7 @@ package hoolock_tb_pkg;
     int          fills_in_flight [ROWS];
     logic [15:0] lfsr;
     logic [31:0] counter   [COUNTERS];
+    int          peak_inflight;
 
     // ------------------------------------------------------------------------
     // Catalog, with the old value allowed while a write is open
@@ -101,6 +149,15 @@ package hoolock_tb_pkg;
     cont_t       cat_alt   [CAT_ENTRIES];
     logic        cat_open  [CAT_ENTRIES];
     logic        cat_known [CAT_ENTRIES];
+    longint      cat_closed [CAT_ENTRIES];
+
+    // ------------------------------------------------------------------------
+    // The two operations ahead: 0 no weight change, 1 weight change, 2 fill
+    // ------------------------------------------------------------------------
+    int          recent_kind   [2];
+    int          recent_row    [2];
+    int          recent_path   [2];
+    logic [7:0]  recent_weight [2];
 
     // ------------------------------------------------------------------------
     // Probe state as of the output stream
@@ -115,6 +172,7 @@ package hoolock_tb_pkg;
     longint      pv_return_time [PAIRS];
     int          pv_next;
     longint      pv_last_time;
+    longint      pv_stop_time;
     string       pv_error;
 
     function new();
@@ -123,6 +181,7 @@ package hoolock_tb_pkg;
         cat_alt[i]   = '0;
         cat_open[i]  = 1'b0;
         cat_known[i] = 1'b0;
+        cat_closed[i] = -1;
       end
       set_config(DEF_WEIGHT_RST, DEF_WINDOW_RST, DEF_SRTT_RST, MAX_WEIGHT_RST, MAX_WINDOW_RST,
                  PROBE_GAP_RST);
@@ -131,7 +190,9 @@ package hoolock_tb_pkg;
 
     function void set_config(logic [7:0] weight_default, logic [7:0] window_default,
                              logic [15:0] srtt_default, logic [7:0] weight_max,
-                             logic [7:0] window_max, logic [15:0] gap);
+                             logic [7:0] window_max, logic [15:0] gap, longint now = 0);
+      if (gap == 0 && probe_gap != 0)
+        pv_stop_time = now;
       def_weight = weight_default;
       def_window = window_default;
       def_srtt   = srtt_default;
@@ -168,9 +229,17 @@ package hoolock_tb_pkg;
         plru[s] = '0;
       for (int c = 0; c < COUNTERS; c++)
         counter[c] = '0;
-      lfsr         = 16'hACE1;
+      lfsr          = 16'hACE1;
+      peak_inflight = 0;
+      for (int i = 0; i < 2; i++) begin
+        recent_kind[i]   = 0;
+        recent_row[i]    = 0;
+        recent_path[i]   = 0;
+        recent_weight[i] = '0;
+      end
       pv_next      = 0;
       pv_last_time = now;
+      pv_stop_time = now;
       pv_error     = "";
     endfunction
 
@@ -188,13 +257,47 @@ package hoolock_tb_pkg;
       cat_known[index] = 1'b1;
     endfunction
 
-    function void cat_commit(int index);
+    function void cat_commit(int index, longint now);
+      if (cat_open[index])
+        cat_closed[index] = now;
       cat_open[index] = 1'b0;
     endfunction
 
-    function void cat_commit_all();
+    function void cat_commit_all(longint now);
       for (int i = 0; i < CAT_ENTRIES; i++)
-        cat_open[i] = 1'b0;
+        cat_commit(i, now);
+    endfunction
+
+    function void remember(int kind, int row, int path, logic [7:0] old_weight);
+      recent_kind[1]   = recent_kind[0];
+      recent_row[1]    = recent_row[0];
+      recent_path[1]   = recent_path[0];
+      recent_weight[1] = recent_weight[0];
+      recent_kind[0]   = kind;
+      recent_row[0]    = row;
+      recent_path[0]   = path;
+      recent_weight[0] = old_weight;
+    endfunction
+
+    // Picks with the weight changes of the last 0, 1 and 2 operations undone
+    function int choices(int row, logic [15:0] draw, output int options[3]);
+      logic [7:0] saved[PATHS];
+      int         found = 1;
+      for (int p = 0; p < PATHS; p++)
+        saved[p] = weight[row][p];
+      options[0] = pick(row, draw);
+      for (int k = 0; k < 2; k++) begin
+        if (recent_kind[k] != 0 && recent_row[k] == row) begin
+          if (recent_kind[k] == 2)
+            break;
+          weight[row][recent_path[k]] = recent_weight[k];
+        end
+        options[found] = pick(row, draw);
+        found++;
+      end
+      for (int p = 0; p < PATHS; p++)
+        weight[row][p] = saved[p];
+      return found;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -248,7 +351,8 @@ package hoolock_tb_pkg;
     // ------------------------------------------------------------------------
     // Descriptor
     // ------------------------------------------------------------------------
-    function expect_t descriptor(logic [95:0] desc, longint now);
+    // With use_seen set, a pick that the weight rule leaves open follows the output
+    function expect_t descriptor(logic [95:0] desc, longint now, sel_t seen, bit use_seen);
       expect_t     result;
       logic [49:0] key;
       logic [4:0]  group;
@@ -259,6 +363,8 @@ package hoolock_tb_pkg;
       int          way;
       int          path;
       int          entry;
+      int          options[3];
+      int          alternatives;
 
       key       = desc[D_KEY_LSB +: 50];
       group     = desc[D_GROUP_LSB +: 5];
@@ -268,13 +374,13 @@ package hoolock_tb_pkg;
       set_index = int'(key[4:0]);
 
       result              = '0;
-      result.key_check    = key[28:5];
-      result.accept_cycle = now;
+      result.key_check = key[28:5];
 
       row = lookup(key);
       if (row < 0) begin
         count(C_MISSES);
         if (desc[D_NOALLOC_BIT]) begin
+          remember(0, 0, 0, '0);
           result.data = make_sel(SEL_NOENTRY, '0, cookie, '0);
           return result;
         end
@@ -296,7 +402,6 @@ package hoolock_tb_pkg;
           cat_index[row][p] = {group, 3'(p)};
         end
         count(C_FILLS);
-        fills_in_flight[row]++;
         result.fill       = 1'b1;
         result.fill_row   = 7'(row);
         result.fill_tag   = key[49:5];
@@ -304,18 +409,30 @@ package hoolock_tb_pkg;
       end
       touch(set_index, row % WAYS);
 
-      path = pick(row, draw);
+      if (result.fill) begin
+        path = pick(row, draw);
+      end else begin
+        alternatives = choices(row, draw, options);
+        path         = options[0];
+        if (use_seen && seen[S_KIND_LSB +: 2] == SEL_PATH && int'(seen[S_HANDLE_LSB + 3 +: 7]) == row)
+          for (int k = 1; k < alternatives; k++)
+            if (options[k] == int'(seen[S_HANDLE_LSB +: 3]))
+              path = options[k];
+      end
+      remember(result.fill ? 2 : 0, row, 0, '0);
       if (path < 0) begin
         count(C_NO_PATH);
         result.data = make_sel(SEL_NOPATH, {7'(row), 3'd0}, cookie, '0);
         return result;
       end
       inflight[row][path] = inflight[row][path] + 8'd1;
+      if (int'(inflight[row][path]) > peak_inflight)
+        peak_inflight = int'(inflight[row][path]);
       count(C_SELECTIONS);
       entry                = int'(cat_index[row][path]);
       result.data          = make_sel(SEL_PATH, {7'(row), 3'(path)}, cookie, cat_value[entry]);
       result.alt_container = cat_alt[entry];
-      result.alt_valid     = cat_open[entry];
+      result.alt_valid     = cat_open[entry] || now <= cat_closed[entry];
       if (!cat_known[entry])
         pv_error = $sformatf("catalog entry %0d read before the bench wrote it", entry);
       return result;
@@ -346,9 +463,14 @@ package hoolock_tb_pkg;
         match = valid[row] && key_check == tag[row][23:0];
       if (!match) begin
         count(C_FB_DROPPED);
+        remember(0, 0, 0, '0);
         return 1'b0;
       end
       count(C_FB_APPLIED);
+      if (kind == FB_PROBE)
+        remember(0, 0, 0, '0);
+      else
+        remember(1, row, path, weight[row][path]);
 
       if (kind != FB_PROBE) begin
         if (amount > inflight[row][path]) begin
@@ -376,7 +498,6 @@ package hoolock_tb_pkg;
         end
         FB_PROBE: begin
           srtt[row][path] = srtt[row][path] - (srtt[row][path] >> 3) + (sample >> 3);
-          pv_return(row * PATHS + path, now);
         end
         default: begin
           weight[row][path] = weight[row][path] > 8'd1 ? weight[row][path] >> 1 : 8'd1;
@@ -409,14 +530,15 @@ package hoolock_tb_pkg;
 
     // Pairs that the scanner may reach within the given number of cycles
     function bit pv_near(int pair, longint now);
-      int distance = (pair - pv_next + PAIRS) % PAIRS;
-      return longint'(distance) < (now - pv_last_time) + RETURN_WINDOW;
+      int     distance = (pair - pv_next + PAIRS) % PAIRS;
+      longint horizon  = probe_gap == 0 ? pv_stop_time : now;
+      return longint'(distance) < (horizon - pv_last_time) + RETURN_WINDOW;
     endfunction
 
     function void pv_return(int pair, longint now);
       int row = pair / PATHS;
       pv_return_time[pair] = now;
-      if (probe_gap != 0 && pv_near(pair, now) || fills_in_flight[row] > 0 || pv_filled[row])
+      if (pv_near(pair, now) || fills_in_flight[row] > 0 || pv_filled[row])
         pv_out[pair] = OUT_UNKNOWN;
       else
         pv_out[pair] = OUT_CLEAR;
