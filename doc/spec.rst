@@ -285,11 +285,12 @@ two cycles before it, unless such an operation filled the row, whose default
 weights are always seen. The chosen path's word is still written with every
 change in place, and a selection that enters three or more cycles later sees
 the new weight. Whether operations enter in consecutive cycles depends on the
-fill holds, output credits and idle slots between them, so at the ports a pick
-can use or not use the weight change of either of the two operations on the
-same row that directly precede the selection, the later one only if the
-earlier one is also not used. The pipeline stages that provide the bypass are
-given in section 6.
+fill holds, output credits and idle slots between them. At the ports a pick
+can therefore take one of three outcomes for the two operations on the same row
+that directly precede the selection: both weight changes used, the later one
+skipped, or both skipped. A pick never skips the earlier change while it uses
+the later one, and never skips past a fill. The pipeline stages that provide
+the bypass are given in section 6.
 
 3.7 Catalog
 -----------
@@ -355,7 +356,8 @@ and a descriptor or probe visit enters the pipeline only while an entry is free
 for it and for every operation ahead of it, so the pipeline never stalls.
 desc_ready and fb_ready are high in a cycle when the core is running and the
 input queue will hold at most two operations after the edge that starts the
-cycle.
+cycle. The input queue includes the operation in stage A, which waits one edge
+behind every fill in T.
 
 4. Register ring
 ================
@@ -527,7 +529,11 @@ fb_ready stay low and sel_valid is low until the core is running. The ring keeps
 forwarding during a core reset, and writes to core resources return NOT_READY.
 
 A ring reset alone returns the ring registers to their defaults, forces
-ring_out_valid low and drops ring symbols until it ends. The core keeps its
+ring_out_valid low and drops ring symbols until it ends. The node acts on the
+reset after its two synchroniser stages, so for two ring_clk edges after
+ring_rst_n falls it still forwards symbols and executes frames, and for two
+edges after ring_rst_n rises it still drops them. A frame that starts as the
+node leaves reset can pass through unexecuted (section 4.1). The core keeps its
 table and traffic, and takes the default configuration from the copy that
 follows the ring reset.
 
