@@ -75,4 +75,6 @@ The sign-off bench run below is recorded separately.
 Run      Commit   Result               Record
 =======  =======  ===================  ================================
 bench-1  b429139  2 of 10 runs pass    bench-1.rst
+bench-2  8060b57  10 of 10 runs pass,  bench-2.rst
+                  mutants 26/30, 18/20
 =======  =======  ===================  ================================

@@ -26,10 +26,9 @@ step() {
 # Function and flow, side by side
 # ----------------------------------------------------------------------------
 
-# The bench build is mostly one long compile, so the flow runs beside it.
-# Mutants join once every bench run passes.
+# The bench and its mutants run beside the flow.
 mkdir -p build/ci
-step function make bench THREADS=4 > build/ci/function.log 2>&1 &
+step function make mutants THREADS=4 > build/ci/function.log 2>&1 &
 function_pid=$!
 step flow make flow-ci flow-check-faults NUM_CORES=8 > build/ci/flow.log 2>&1 &
 flow_pid=$!

@@ -14,10 +14,9 @@ with 13 SRAM macros.
 ![Placed block, run place-3](runs/hoolock_pse_placed.png)
 
 The block is **not signed off**. It has been placed, not routed; the clock
-tree, routing, GDS and the full `signoff run` are still to come. Eight of the
-ten bench runs still miss (listed with their first failure in
-`signoff/pending`), and placed setup timing at the slow corner misses the
-clock by 0.209 ns.
+tree, routing, GDS and the full `signoff run` are still to come. Every bench
+run passes and the mutant bars are met, and placed setup timing at the slow
+corner misses the clock by 0.209 ns.
 
 ## Targets and results
 
@@ -34,9 +33,10 @@ Each figure names the run and commit that produced it (see `runs/runs.rst`).
 | Pins: wide buses north in order, ring west/east | as specified | all 367 pins in table order | place-3, a373529 |
 | Signal layers | M1 to M7 | no signal pin or wire above M7 | place-3, a373529 |
 | Full scan with clock gating | 9 chains | 9 chains, 6,418 scan flops (10 synchroniser first stages left plain) | place-3, a373529 |
-| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | bench-1, b429139 |
-| Latency | <= 11 cycles | not yet measured by a passing bench run | |
-| Bench | every run passes | 2 of 10 runs pass; 8 listed in signoff/pending | bench-1, b429139 |
+| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | bench-2, 8060b57 |
+| Latency | <= 11 cycles | 9 cycles, asserted on 12 isolated descriptors | bench-2, 8060b57 |
+| Bench | every run passes | 10 of 10 runs pass | bench-2, 8060b57 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (5 survivors listed in the run record) | bench-2, 8060b57 |
 | Static IR drop | <= 2% per rail | not run | |
 | ECO to the kit update | passes with the same limits | not started | |
 
