@@ -33,6 +33,7 @@ coverage:
 
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
