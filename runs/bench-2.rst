@@ -60,9 +60,19 @@ request term of the snapshot sink's    shifts the capture of the counters by one
                                        uncertainty hides at the ports
 =====================================  ==========================================
 
+A second invocation on the same commit with ``--only design,bench,coverage``
+gave the coverage below. The uncovered lines and branches are in the ring
+registers (two lines, four branches) and the arbiter (one branch).
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 56 s
+   lines     99.699 % (at least 90), 663 of 665 covered
+   branches  97.778 % (at least 90), 264 of 270 covered
+
 4. Open
 =======
 
-Gatesim, coverage and the rest of sign-off were not run. The fill candidates
+Gatesim and the rest of sign-off were not run. The fill candidates
 that no input reaches are logic that serves no function and are to be removed
 from the RTL.

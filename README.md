@@ -36,6 +36,7 @@ Each figure names the run and commit that produced it (see `runs/runs.rst`).
 | Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | bench-2, 8060b57 |
 | Latency | <= 11 cycles | 9 cycles, asserted on 12 isolated descriptors | bench-2, 8060b57 |
 | Bench | every run passes | 10 of 10 runs pass | bench-2, 8060b57 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.8% of branches | bench-2, 8060b57 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (5 survivors listed in the run record) | bench-2, 8060b57 |
 | Static IR drop | <= 2% per rail | not run | |
 | ECO to the kit update | passes with the same limits | not started | |
