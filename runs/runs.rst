@@ -65,6 +65,18 @@ counts need global and detailed routing, which no run has reached yet.
      - 7,409.7
      - 8
      - place-3.rst
+   * - place-4
+     - a373529 with five trial changes
+     - detailed placement
+     - -0.202 (best of five)
+     - -29.1
+     - not read
+     - not run
+     - not run
+     - not read
+     - 10,270 (synthesised)
+     - 4 and 6
+     - place-4.rst
 
 2. Bench runs
 =============
