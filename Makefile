@@ -7,7 +7,7 @@ BUILD        := build
 CONFIG       := signoff/hoolock_pse.toml
 THREADS      ?= 8
 
-.PHONY: all test bench mutants coverage early signoff clean help
+.PHONY: all test bench mutants coverage function early signoff clean help
 
 all: test
 
@@ -26,6 +26,9 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # ----------------------------------------------------------------------------
 # Flow, models and project checks

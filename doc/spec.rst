@@ -613,17 +613,17 @@ The die is a rectangle of 1.6:1 with its long edges north and south. The core
 is sized so that the starting utilization, the cell area of the netlist after
 the scan-flop swap plus the macro area over the core area, is 54%. The flow
 computes it from the synthesised netlist, because each flop grows from
-0.2916 um2 (DFFHQNx1) to 0.3645 um2 (SDFHx1) in the swap. The trial netlist
-gave the figures below.
+0.2916 um2 (DFFHQNx1) to 0.3645 um2 (SDFHx1) in the swap. The frozen RTL
+(section 10) gave the outline below.
 
 =================================  ===============================
 Figure                             Value
 =================================  ===============================
-Standard cells after the swap      5,142.6 + 458.8 um2
+Standard cells after the swap      6,190.7 + 467.9 um2
 Macros                             3,924.0 um2
-Core                               169.344 x 104.220 um
-Die                                173.664 x 108.540 um
-Starting utilization               54.16%
+Core                               178.416 x 109.890 um (19,606.1 um2)
+Die                                182.736 x 114.210 um (20,870.3 um2)
+Starting utilization               54.10%
 =================================  ===============================
 
 8.2 Macros
@@ -727,3 +727,27 @@ only QN, so each stage inverts, which a scan-shift simulation must allow for.
 Clock gates are ICGx1 cells behind a wrapper with their test enable on
 scan_en, on the wide pipeline registers, the queue entries, the counters and
 the configuration registers.
+
+9.3 Clock trees
+---------------
+
+Both trees are built from LVT buffers (BUFx4, BUFx8, BUFx12f), and the
+clock wires are estimated on M5, the layer they mostly take. The 21 SRAM clock
+pins are taken off the tree before it is built. Each then gets a BUFx4 of its
+own, tapped from the ungated core_clk tree where the arrival leads the
+registers' mean by 55 ps at SS. The taps are discrete, so the SRAM clocks lead
+by 21 to 59 ps at SS and 11 to 37 ps at FF. The lead gives the SRAM inputs,
+which need 50 ps of hold, their margin at FF, and the bank read data the same
+time at SS. Hold is repaired with a margin of 15 ps at both corners.
+
+The constraints set no slew limit on clock paths, so the Liberty limits and
+the sign-off limit on clock pins apply.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit a373529, the RTL of run place-3. The outline of
+section 8.1 is fixed by it. A later change of the RTL needs a reason from a
+report, a review or a failing test, and is listed with that reason in the
+record of its run.
+

@@ -26,9 +26,9 @@ step() {
 # Function and flow, side by side
 # ----------------------------------------------------------------------------
 
-# The bench and its mutants run beside the flow.
+# The bench with coverage and mutants runs beside the flow.
 mkdir -p build/ci
-step function make mutants THREADS=4 > build/ci/function.log 2>&1 &
+step function make function THREADS=4 > build/ci/function.log 2>&1 &
 function_pid=$!
 step flow make flow-ci flow-check-faults NUM_CORES=8 > build/ci/flow.log 2>&1 &
 flow_pid=$!
