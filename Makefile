@@ -39,6 +39,22 @@ function:
 -include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the block to GDS from the sources, then runs every check of the
+# sign-off command and the project's own checks on the final database. Both
+# run to the end, and the target fails if either failed.
+signoff:
+	$(MAKE) finish NUM_CORES=$(THREADS)
+	$(MAKE) flow-clocks-final NUM_CORES=$(THREADS)
+	$(MAKE) handoff NUM_CORES=$(THREADS)
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -84,3 +84,42 @@ export HOOLOCK_SCAN_CHAINS    = core_clk 8 ring_clk 1
 export POST_DETAIL_PLACE_TCL  = $(HOOLOCK_FLOW)/global_connect.tcl
 
 export SKIP_REPORT_METRICS    = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export HOOLOCK_SDC                 = $(SDC_FILE)
+export HOOLOCK_CLOCK_LAYER         = M5
+export CTS_BUF_LIST                = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL                 = $(HOOLOCK_FLOW)/clock_detach.tcl
+export POST_CTS_TCL                = $(HOOLOCK_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING      = 1
+
+# The SRAM clock pins lead the registers by this much at the slow corner,
+# which leaves about half of it at the fast corner for the SRAMs' 50 ps hold.
+export HOOLOCK_MACRO_CLOCK_ADVANCE = 55
+export HOOLOCK_MACRO_CLOCK_CORNER  = slow
+export HOOLOCK_MACRO_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
+export HOOLOCK_MACRO_CLOCK_DELAY   = 20
+export HOOLOCK_MACRO_CLOCK_REACH   = 60
+
+export HOLD_SLACK_MARGIN           = 15
+export TNS_END_PERCENT             = 100
+export HOOLOCK_SETUP_ITERATIONS    = 300
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export HOOLOCK_ROUTE_ADJUSTMENT    = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export PRE_GLOBAL_ROUTE_TCL        = $(HOOLOCK_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL       = $(HOOLOCK_FLOW)/route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR     = 1
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL       = $(HOOLOCK_FLOW)/final_corners.tcl
+export HOOLOCK_ECO_TNS_PERCENT     = 5

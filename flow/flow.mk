@@ -110,3 +110,148 @@ picture:
 	HOOLOCK_ODB=$(PICTURE_ODB) HOOLOCK_PICTURE=$(FLOW_WORK)/picture/full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_WORK)/picture/picture.log 2>&1
 	convert $(FLOW_WORK)/picture/full.png -resize 640x -colors 32 -strip $(PICTURE)
+
+# ------------------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, never by date,
+# because the checkout is laid anew under a build folder that survives it.
+# Each stamp hashes the stage's files, its sections of config.mk and the
+# stamp of the stage before it.
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_STAGES := synth floorplan place cts route finish
+
+STAGE_FILES_synth     = $(sort $(wildcard rtl/*.sv)) constraints/hoolock_pse_func.sdc
+STAGE_FILES_floorplan = flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pin_place.tcl \
+                        flow/pin_order.tcl flow/pdn.tcl flow/set_rc.tcl constraints/pin_order.csv
+STAGE_FILES_place     = flow/scan_stitch.tcl flow/global_connect.tcl
+STAGE_FILES_cts       = flow/clock_detach.tcl flow/clock_macros.tcl flow/cts_repair.tcl
+STAGE_FILES_route     = flow/route_layers.tcl flow/route_repair.tcl
+STAGE_FILES_finish    = flow/final_corners.tcl
+
+# Section titles of config.mk, with an underscore for a space
+STAGE_SECTIONS_synth     = Design Corners Synthesis
+STAGE_SECTIONS_floorplan = Floorplan
+STAGE_SECTIONS_place     = Placement
+STAGE_SECTIONS_cts       = Clock_tree
+STAGE_SECTIONS_route     = Routing
+STAGE_SECTIONS_finish    = Finish
+
+STAGE_STEPS_synth     = do-yosys-canonicalize do-yosys do-1_synth
+STAGE_STEPS_floorplan = do-floorplan
+STAGE_STEPS_place     = do-place
+STAGE_STEPS_cts       = do-cts
+STAGE_STEPS_route     = do-route
+STAGE_STEPS_finish    = do-finish do-gds
+
+config_sections = awk -v titles='$(1)' \
+  'BEGIN { count = split(titles, list, " "); for (i = 1; i <= count; i++) { gsub("_", " ", list[i]); wanted[list[i]] = 1 } } \
+   previous ~ /^\# -/ && /^\# / { inside = (substr($$0, 3) in wanted) } { previous = $$0 } inside' flow/config.mk
+
+stage_hash = $(firstword $(shell { echo '$(2) $(FLOW_DONT_USE)'; $(call config_sections,$(STAGE_SECTIONS_$(1))); \
+                                   cat $(STAGE_FILES_$(1)); } | sha1sum))
+
+HASH_synth     = $(call stage_hash,synth,)
+HASH_floorplan = $(call stage_hash,floorplan,$(HASH_synth))
+HASH_place     = $(call stage_hash,place,$(HASH_floorplan))
+HASH_cts       = $(call stage_hash,cts,$(HASH_place))
+HASH_route     = $(call stage_hash,route,$(HASH_cts))
+HASH_finish    = $(call stage_hash,finish,$(HASH_route))
+
+# stage-NAME runs the stage unless its stamp matches. A stage that is redone
+# first loses its own and every later stage's results and stamps.
+define stage_rule
+.PHONY: stage-$(1)
+stage-$(1): $(if $(2),stage-$(2))
+	@mkdir -p $(FLOW_STAMPS)
+	@if [ "$$$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$(HASH_$(1))" ]; then \
+	  echo "Stage $(1): inputs unchanged"; \
+	else \
+	  echo "Stage $(1): inputs changed, redoing $(3)"; \
+	  rm -f $(addprefix $(FLOW_STAMPS)/,$(3)); \
+	  $$(ORFS) $(addprefix clean_,$(3)) && \
+	  $$(ORFS) $$(STAGE_STEPS_$(1)) && \
+	  echo "$$(HASH_$(1))" > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+$(eval $(call stage_rule,synth,,synth floorplan place cts route finish))
+$(eval $(call stage_rule,floorplan,synth,floorplan place cts route finish))
+$(eval $(call stage_rule,place,floorplan,place cts route finish))
+$(eval $(call stage_rule,cts,place,cts route finish))
+$(eval $(call stage_rule,route,cts,route finish))
+$(eval $(call stage_rule,finish,route,finish))
+
+# Lists each stage's stamp against its inputs, and runs nothing.
+.PHONY: flow-stamps
+flow-stamps:
+	@for stage in $(FLOW_STAGES); do \
+	  case $$stage in \
+	    synth) hash=$(HASH_synth) ;; floorplan) hash=$(HASH_floorplan) ;; place) hash=$(HASH_place) ;; \
+	    cts) hash=$(HASH_cts) ;; route) hash=$(HASH_route) ;; finish) hash=$(HASH_finish) ;; \
+	  esac; \
+	  if [ "$$(cat $(FLOW_STAMPS)/$$stage 2>/dev/null)" = "$$hash" ]; then state=current; else state=stale; fi; \
+	  printf '%-10s %-8s %s\n' $$stage $$state $$hash; \
+	done
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------------------
+
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/hoolock_pse/base
+
+.PHONY: cts route finish flow-clocks flow-clocks-final
+cts: stage-cts
+route: stage-route
+finish: stage-finish
+
+# Tree figures, the SRAM clock offset and hold at every SRAM input, with
+# placement parasitics after the tree and extracted ones when finished.
+flow-clocks:
+	HOOLOCK_REPORT_ODB=4_cts.odb HOOLOCK_REPORT=$(FLOW_REPORTS)/4_clocks.rpt \
+	  $(call ORFS_RUN,$(CURDIR)/flow/report_clocks.tcl,4_clocks)
+
+flow-clocks-final:
+	HOOLOCK_REPORT_ODB=6_final.odb HOOLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  HOOLOCK_REPORT=$(FLOW_REPORTS)/6_clocks.rpt \
+	  $(call ORFS_RUN,$(CURDIR)/flow/report_clocks.tcl,6_clocks)
+
+# ------------------------------------------------------------------------------
+# ECO on the routed block
+# ------------------------------------------------------------------------------
+
+# The repair is a variant of its own, so the finished block stays as it is.
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/hoolock_pse/$(ECO_VARIANT)
+
+.PHONY: eco
+eco:
+	@test -f $(FLOW_RESULTS)/6_final.spef || { echo "eco: no finished block in $(FLOW_RESULTS), run make finish"; exit 1; }
+	HOOLOCK_ECO_FROM=$(FLOW_RESULTS) \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF_FROM ?= $(FLOW_RESULTS)
+HANDOFF      := $(FLOW_WORK)/handoff
+
+.PHONY: handoff
+handoff:
+	@test -f $(HANDOFF_FROM)/6_final.gds || { echo "handoff: no GDS in $(HANDOFF_FROM), run make finish"; exit 1; }
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' constraints/hoolock_pse_func.sdc > $(HANDOFF)/hoolock_pse_views.sdc
+	for corner in slow fast; do \
+	  HOOLOCK_VIEW_CORNER=$$corner HOOLOCK_VIEWS=$(HANDOFF) \
+	    $(ORFS) RESULTS_DIR=$(HANDOFF_FROM) run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	  cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF)/hoolock_pse_$$corner.spef; \
+	done
+	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/hoolock_pse.gds
+	cp $(HANDOFF_FROM)/6_final.v $(HANDOFF)/hoolock_pse.v
+	cp $(HANDOFF_FROM)/6_final.sdc $(HANDOFF)/hoolock_pse.sdc
+	@ls -l $(HANDOFF)

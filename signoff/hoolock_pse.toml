@@ -5,6 +5,10 @@
 include = "signoff/hoolock_pse.limits.toml"
 design  = "design.json"
 
+# The block has about 70,000 cells after the tree and repair, so every
+# tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/hoolock_pse/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/hoolock_pse/base/6_final.odb"

@@ -1,0 +1,102 @@
+# ==============================================================================
+# eco.tcl : timing repair on the routed block
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(HOOLOCK_ECO_FROM)/6_final.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(HOOLOCK_SDC)
+unset_case_analysis [get_ports scan_en]
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ASAP7 has one set of extraction rules, so every corner reads the same file.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(HOOLOCK_ECO_FROM)/6_final.spef
+}
+
+puts "Before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set block [ord::get_db_block]
+
+# Every net's pins with their cells, masters and places, to find afterwards
+# the nets whose wiring no longer fits.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$iterm getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  lsort $pins
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
+  -max_iterations $::env(HOOLOCK_SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells may move, so every other cell is locked while
+# the placement is legalised.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $old_cells]}] cells added, $touched nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
