@@ -9,10 +9,12 @@ Hoolock-PSE path selector: runs
 1. Table of runs
 ================
 
-Each run below was made from a clean build folder with ``make flow-ci`` (run
-place-2 with the ORFS ``place`` target) at the thread count given. Slack is setup at the slow corner in mode func with placement
-parasitics and ideal clocks, and hold is at the same corner. Overflow and DRC
-counts need global and detailed routing, which no run has reached yet.
+Each placement run below was made from a clean build folder with ``make
+flow-ci`` (run place-2 with the ORFS ``place`` target) at the thread count
+given. For the placement runs, slack is setup at the slow corner in mode func
+with placement parasitics and ideal clocks, and hold is at the same corner.
+For run route-1 the figures are the sign-off command's, on the extracted
+layout with propagated clocks, and TNS is the sum of its setup misses.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -77,6 +79,18 @@ counts need global and detailed routing, which no run has reached yet.
      - 10,270 (synthesised)
      - 4 and 6
      - place-4.rst
+   * - route-1
+     - a373529, back end of 4d07eab
+     - GDS and full sign-off
+     - -0.247
+     - -27.35
+     - -0.0046 (shift, FF); func +0.00006 at FF
+     - 0
+     - 0
+     - 70,008
+     - 8,294.2
+     - 8 and 14
+     - route-1.rst
 
 2. Bench runs
 =============
