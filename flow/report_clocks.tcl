@@ -161,10 +161,12 @@ set plain_inputs [lmap name $macro_inputs {string map {\\ ""} $name}]
 set checked 0
 set failing 0
 set worst ""
+set timed [dict create]
 foreach line $lines {
   if {![regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival slack]} continue
   if {[lsearch -exact $plain_inputs $pin] < 0} continue
   incr checked
+  dict set timed $pin 1
   if {$slack < 0} {
     incr failing
   }
@@ -172,11 +174,38 @@ foreach line $lines {
     set worst [list $pin $slack]
   }
 }
+# An input without a hold check must end a crossing: its setup path starts in
+# the other clock, and the constraints bound it by a maximum delay alone.
+set crossing_ends 0
+set untimed {}
+foreach name $macro_inputs plain $plain_inputs {
+  if {[dict exists $timed $plain]} continue
+  set sink  [sta::find_pin $name]
+  set paths [find_timing_paths -path_delay max -to $sink -group_path_count 1]
+  set launch ""
+  set capture ""
+  if {[llength $paths] > 0} {
+    set launch [get_property [get_property [lindex $paths 0] startpoint_clock] full_name]
+    set capture [get_property [get_property [lindex $paths 0] endpoint_clock] full_name]
+  }
+  if {$launch ne "" && $launch ne $capture} {
+    incr crossing_ends
+  } else {
+    lappend untimed $plain
+  }
+}
+
 puts $report "\nHold at $fast on SRAM inputs: $checked of [llength $macro_inputs] pins timed, $failing failing, worst [lindex $worst 1] ps at [lindex $worst 0]"
+puts $report "SRAM inputs that end a crossing, without a hold check: $crossing_ends"
+puts $report "SRAM inputs with no hold check and no crossing: [llength $untimed] [lrange $untimed 0 9]"
 puts $report [join $lines "\n"]
 close $report
 
-if {$checked != [llength $macro_inputs]} {
-  puts "report_clocks: only $checked of [llength $macro_inputs] SRAM inputs have a hold check"
+if {[llength $untimed] > 0} {
+  puts "report_clocks: [llength $untimed] SRAM inputs have no hold check and end no crossing, e.g. [lindex $untimed 0]"
+  exit 1
+}
+if {$failing > 0} {
+  puts "report_clocks: $failing SRAM inputs miss hold at $fast"
   exit 1
 }

@@ -47,8 +47,11 @@ fails, and the worst is +0.1 ps at ``g_bank[7].u_bank.u_macro/wdata_in[0]``
 (``make flow-clocks-final``, report ``6_clocks.rpt``). The 128 pins without a
 check are the catalog's write data, which the held entry of the catalog
 crossing drives, and whose hold the constraints leave out. The report script
-counts them as missing and so fails, which is to be settled by naming the
-crossing's pins in it.
+first counted them as missing and failed. It now takes a pin without a hold
+check as a crossing end only when its setup path starts in the other clock,
+and fails on any other such pin or on a hold miss. On this database it counts
+128 crossing ends and passes. Its failure on a bad input has not been shown
+since that change.
 Of the 70,008 cells, 19,260 are repair buffers, most of them for hold on the
 scan inputs, so the block is 40% above the estimate of 50,000 cells.
 
