@@ -46,7 +46,7 @@ function:
 # sign-off command and the project's own checks on the final database. Both
 # run to the end, and the target fails if either failed.
 signoff:
-	$(MAKE) finish NUM_CORES=$(THREADS)
+	$(MAKE) eco NUM_CORES=$(THREADS)
 	$(MAKE) flow-clocks-final NUM_CORES=$(THREADS)
 	$(MAKE) handoff NUM_CORES=$(THREADS)
 	@status=0; \

@@ -666,11 +666,14 @@ Layer    Use                     Width (um)  Pitch (um)
 M1, M2   rails on every row      0.018       0.54
 M5       straps, core and macros 0.12        2.16
 M6       straps                  0.288       4.32
-M7       straps                  0.544       21.6
-M8, M9   straps, block pins      1.6         21.6
+M7       straps                  0.544       10.8
+M8, M9   straps, block pins      1.6         10.8
 =======  ======================  ==========  =========
 
-Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 of
+On M7 to M9 each VDD strap has its VSS strap beside it (0.352 um apart on M7,
+1.0 um on M8 and M9), and the pairs start with VDD at 5.4 um from the core's
+west edge on M7 and M9, over the tag macros. The pitch of 21.6 um in the first
+routed run left the west tag macros at 3.45% of drop. Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 of
 0.114 um to keep the via spacing rules. Macros connect from their M4 pins to M5.
 Static IR drop must stay within 2% on each rail, with 2.5 mW per state bank,
 1.8 mW for the catalog and 0.6 mW per tag macro.

@@ -81,6 +81,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(HOOLOCK_FLOW)/scan_stitch.tcl
 export HOOLOCK_SCAN_CHAINS    = core_clk 8 ring_clk 1
+export HOOLOCK_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL  = $(HOOLOCK_FLOW)/global_connect.tcl
 
 export SKIP_REPORT_METRICS    = 1
@@ -94,6 +95,8 @@ export HOOLOCK_CLOCK_LAYER         = M5
 export CTS_BUF_LIST                = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL                 = $(HOOLOCK_FLOW)/clock_detach.tcl
 export POST_CTS_TCL                = $(HOOLOCK_FLOW)/cts_repair.tcl
+# A leaf buffer farther than this (um) from its registers is moved to them.
+export HOOLOCK_CLOCK_LEAF_REACH    = 15
 export SKIP_CTS_REPAIR_TIMING      = 1
 
 # The SRAM clock pins lead the registers by this much at the slow corner,
@@ -122,4 +125,9 @@ export SKIP_INCREMENTAL_REPAIR     = 1
 # ------------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL       = $(HOOLOCK_FLOW)/final_corners.tcl
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
 export HOOLOCK_ECO_TNS_PERCENT     = 5

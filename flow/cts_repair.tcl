@@ -7,6 +7,7 @@
 set ::clock_tree_built 1
 set_wire_rc -clock -layer $::env(HOOLOCK_CLOCK_LAYER)
 
+source $::env(HOOLOCK_ROOT)/flow/clock_leaves.tcl
 source $::env(HOOLOCK_ROOT)/flow/clock_macros.tcl
 
 # ------------------------------------------------------------------------------
@@ -16,8 +17,8 @@ source $::env(HOOLOCK_ROOT)/flow/clock_macros.tcl
 read_sdc $::env(HOOLOCK_SDC)
 
 # The flow times the chains with the functional clocks, as after the scan
-# swap, so scan_en stays free for the shift paths' hold repair.
-unset_case_analysis [get_ports scan_en]
+# swap, and scan_en stays free for the shift paths' hold repair.
+source $::env(HOOLOCK_ROOT)/flow/scan_enable.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

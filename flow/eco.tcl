@@ -8,7 +8,6 @@ read_db $::env(HOOLOCK_ECO_FROM)/6_final.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(HOOLOCK_SDC)
-unset_case_analysis [get_ports scan_en]
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -17,6 +16,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(HOOLOCK_ECO_FROM)/6_final.spef
 }
+source $::env(HOOLOCK_ROOT)/flow/scan_enable.tcl
 
 puts "Before the ECO"
 report_worst_slack -max -digits 1
@@ -50,7 +50,20 @@ foreach inst [$block getInsts] {
 # Repair
 # ------------------------------------------------------------------------------
 
+# The routed database keeps no global routes, which the repair needs for the
+# nets that it changes, so the block is routed globally once more. The
+# detailed wires stay as they are.
 remove_fillers
+source $::env(HOOLOCK_ROOT)/flow/route_layers.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+
+puts "With global-route parasitics"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
 global_route -start_incremental
 
 repair_timing -setup -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \

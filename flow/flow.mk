@@ -120,13 +120,14 @@ picture:
 # Each stamp hashes the stage's files, its sections of config.mk and the
 # stamp of the stage before it.
 FLOW_STAMPS := $(FLOW_WORK)/stamps
-FLOW_STAGES := synth floorplan place cts route finish
+FLOW_STAGES := synth floorplan place cts route finish eco
 
 STAGE_FILES_synth     = $(sort $(wildcard rtl/*.sv)) constraints/hoolock_pse_func.sdc
 STAGE_FILES_floorplan = flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pin_place.tcl \
                         flow/pin_order.tcl flow/pdn.tcl flow/set_rc.tcl constraints/pin_order.csv
 STAGE_FILES_place     = flow/scan_stitch.tcl flow/global_connect.tcl
-STAGE_FILES_cts       = flow/clock_detach.tcl flow/clock_macros.tcl flow/cts_repair.tcl
+STAGE_FILES_cts       = flow/clock_detach.tcl flow/clock_leaves.tcl flow/clock_macros.tcl flow/cts_repair.tcl \
+                        flow/scan_enable.tcl
 STAGE_FILES_route     = flow/route_layers.tcl flow/route_repair.tcl
 STAGE_FILES_finish    = flow/final_corners.tcl
 
@@ -190,6 +191,7 @@ flow-stamps:
 	  case $$stage in \
 	    synth) hash=$(HASH_synth) ;; floorplan) hash=$(HASH_floorplan) ;; place) hash=$(HASH_place) ;; \
 	    cts) hash=$(HASH_cts) ;; route) hash=$(HASH_route) ;; finish) hash=$(HASH_finish) ;; \
+	    eco) hash=$(HASH_eco) ;; \
 	  esac; \
 	  if [ "$$(cat $(FLOW_STAMPS)/$$stage 2>/dev/null)" = "$$hash" ]; then state=current; else state=stale; fi; \
 	  printf '%-10s %-8s %s\n' $$stage $$state $$hash; \
@@ -213,36 +215,53 @@ flow-clocks:
 	  $(call ORFS_RUN,$(CURDIR)/flow/report_clocks.tcl,4_clocks)
 
 flow-clocks-final:
-	HOOLOCK_REPORT_ODB=6_final.odb HOOLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  HOOLOCK_REPORT=$(FLOW_REPORTS)/6_clocks.rpt \
-	  $(call ORFS_RUN,$(CURDIR)/flow/report_clocks.tcl,6_clocks)
+	HOOLOCK_REPORT_ODB=6_final.odb HOOLOCK_REPORT_SPEF=$(FLOW_SIGNED)/6_final.spef \
+	  HOOLOCK_REPORT=$(FLOW_WORK)/reports/asap7/hoolock_pse/$(ECO_VARIANT)/6_clocks.rpt \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=6_clocks
 
 # ------------------------------------------------------------------------------
 # ECO on the routed block
 # ------------------------------------------------------------------------------
 
-# The repair is a variant of its own, so the finished block stays as it is.
-ECO_VARIANT ?= eco
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/hoolock_pse/$(ECO_VARIANT)
+# The repair is a variant of its own, so the finished block stays as it is,
+# and the variant's database is the one that is signed off.
+ECO_VARIANT    ?= eco
+ECO_RESULTS    := $(FLOW_WORK)/results/asap7/hoolock_pse/$(ECO_VARIANT)
+FLOW_SIGNED    := $(ECO_RESULTS)
 
-.PHONY: eco
-eco:
-	@test -f $(FLOW_RESULTS)/6_final.spef || { echo "eco: no finished block in $(FLOW_RESULTS), run make finish"; exit 1; }
-	HOOLOCK_ECO_FROM=$(FLOW_RESULTS) \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+STAGE_FILES_eco    = flow/eco.tcl flow/scan_enable.tcl flow/route_layers.tcl
+STAGE_SECTIONS_eco = ECO
+HASH_eco           = $(call stage_hash,eco,$(HASH_finish))
+
+.PHONY: eco stage-eco
+eco: stage-eco
+
+stage-eco: stage-finish
+	@mkdir -p $(FLOW_STAMPS)
+	@if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$(HASH_eco)" ]; then \
+	  echo "Stage eco: inputs unchanged"; \
+	else \
+	  echo "Stage eco: inputs changed, redoing eco"; \
+	  rm -f $(FLOW_STAMPS)/eco; \
+	  rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/hoolock_pse/$(ECO_VARIANT) \
+	         $(FLOW_WORK)/reports/asap7/hoolock_pse/$(ECO_VARIANT); \
+	  HOOLOCK_ECO_FROM=$(FLOW_RESULTS) \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+	  echo "$(HASH_eco)" > $(FLOW_STAMPS)/eco; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF_FROM ?= $(FLOW_RESULTS)
+HANDOFF_FROM ?= $(FLOW_SIGNED)
 HANDOFF      := $(FLOW_WORK)/handoff
 
 .PHONY: handoff
 handoff:
-	@test -f $(HANDOFF_FROM)/6_final.gds || { echo "handoff: no GDS in $(HANDOFF_FROM), run make finish"; exit 1; }
+	@test -f $(HANDOFF_FROM)/6_final.gds || { echo "handoff: no GDS in $(HANDOFF_FROM), run make eco"; exit 1; }
 	@mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' constraints/hoolock_pse_func.sdc > $(HANDOFF)/hoolock_pse_views.sdc
 	for corner in slow fast; do \

@@ -20,9 +20,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 0.54
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 21.6  -offset 5.40
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.6  -offset 2.70
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 9.200 -pitch 21.6  -offset 5.40
+# The upper straps come in VDD and VSS pairs every 10.8 um, with VDD first,
+# so that both supplies have a stack from M7 to M9 over the tag macros on
+# the west edge. Pairs every 21.6 um left those macros 18 um from the nearest
+# VDD strap on M9, and the drop there at 3.45% (run route-1).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8  -offset 5.40 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.8  -offset 2.70 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.8  -offset 5.40 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -134,12 +134,18 @@ proc scan_in_net {name} {
   return $net
 }
 
-# The RTL ties scan_out low. The tie, or the port buffer that it feeds, is
-# rewired to the last flop of the chain, and a tie left without loads goes.
-proc drive_scan_out {name net} {
+# The RTL ties scan_out low. The tie, or the port buffer that it feeds, gives
+# way to the last flop of the chain: a port buffer is rewired to it, and a tie
+# is replaced by a new output buffer beside the port, so that no port meets
+# the chain's functional loads directly. A tie left without loads goes.
+proc drive_scan_out {name net index} {
   set block [ord::get_db_block]
   set port  [$block findBTerm $name]
   set old   [$port getNet]
+  if {$old eq "NULL"} {
+    set old [odb::dbNet_create $block "scan_out_net_$index"]
+    $port connect $old
+  }
   set driver ""
   foreach term [$old getITerms] {
     if {[$term isOutputSignal]} {
@@ -148,29 +154,69 @@ proc drive_scan_out {name net} {
   }
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
-    set old [$input getNet]
+    set tied [$input getNet]
     $input disconnect
     $input connect $net
   } else {
-    $port disconnect
-    $port connect $net
+    if {$driver ne ""} {
+      set tie [$driver getInst]
+      $driver disconnect
+      if {[string match TIE* [[$tie getMaster] getName]] && ![connected_outputs $tie]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    add_scan_out_buffer $port $old $net $index
+    return
   }
-  if {$old eq "NULL"} {
+  if {$tied eq "NULL"} {
     return
   }
   set loads 0
-  foreach term [$old getITerms] {
+  foreach term [$tied getITerms] {
     if {[$term isInputSignal]} {
       incr loads
     }
   }
-  if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-    foreach term [$old getITerms] {
+  if {$loads == 0 && [llength [$tied getBTerms]] == 0} {
+    foreach term [$tied getITerms] {
       if {[string match TIE* [[[$term getInst] getMaster] getName]]} {
         odb::dbInst_destroy [$term getInst]
       }
     }
-    odb::dbNet_destroy $old
+    odb::dbNet_destroy $tied
+  }
+}
+
+proc connected_outputs {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Places a new output buffer inside the core next to the port, between the
+# chain's last flop and the port's net. Detailed placement legalises it.
+proc add_scan_out_buffer {port port_net chain_net index} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(HOOLOCK_SCAN_OUT_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 933 "No scan_out buffer $::env(HOOLOCK_SCAN_OUT_BUFFER)."
+  }
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set pin  [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $chain_net
+    } elseif {[$term isOutputSignal]} {
+      $term connect $port_net
+    }
   }
 }
 
@@ -193,7 +239,7 @@ foreach chain $chains {
     puts $record "$index,$position,[$inst getName],$clock"
     incr position
   }
-  drive_scan_out "scan_out\[$index\]" $previous
+  drive_scan_out "scan_out\[$index\]" $previous $index
   puts [format "Scan chain %d: %4d flops on %s" $index [llength $members] $clock]
   incr index
 }

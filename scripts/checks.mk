@@ -5,7 +5,7 @@
 FLOW_HOME          ?= /opt/orfs/flow
 CHECKS_WORK        := $(CURDIR)/build/checks
 CHECKS_RESULTS     ?= $(CURDIR)/build/flow/results/asap7/hoolock_pse/base
-CHECKS_ODB         ?= $(CHECKS_RESULTS)/6_final.odb
+CHECKS_ODB         ?= $(CURDIR)/build/flow/results/asap7/hoolock_pse/eco/6_final.odb
 CHECKS_FAULT_ODB   ?= $(CHECKS_RESULTS)/3_place.odb
 CHECKS_CHAINS      ?= $(CHECKS_RESULTS)/scan_chains.csv
 CHECKS_NETLIST     ?=

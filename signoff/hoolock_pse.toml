@@ -11,8 +11,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/hoolock_pse/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/hoolock_pse/base/6_final.odb"
-gds   = "build/flow/results/asap7/hoolock_pse/base/6_final.gds"
+odb   = "build/flow/results/asap7/hoolock_pse/eco/6_final.odb"
+gds   = "build/flow/results/asap7/hoolock_pse/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
