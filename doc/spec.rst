@@ -179,6 +179,12 @@ Only descriptors touch the pLRU bits: a hit touches the way that hit and a fill
 touches the filled way. Feedback, probes, catalog writes, table clears and a
 miss with no_alloc leave them as they are. A core reset clears them.
 
+The tree is read only when all four ways of a set are valid, and a miss fills
+the lowest invalid way first. After a core reset the misses of a set
+therefore fill ways 0, 1, 2 and 3, which writes every tree bit, so the value
+that the reset leaves cannot be seen at the ports. With no hit in between, the
+next four victims of that set are ways 0, 2, 1 and 3.
+
 3.3 Order of operations
 -----------------------
 
@@ -486,6 +492,12 @@ used before the first copy arrives. A sender leaving reset waits one cycle
 before it requests, because its acknowledge synchroniser reads zero in that
 cycle.
 
+The core loads the held counters in one core cycle between the synchronised
+snapshot request and its acknowledge. Which cycle that is, is left free,
+because the request's two-stage synchroniser already moves it by one core
+cycle. A snapshot taken while operations are counted can therefore differ by
+one cycle's counts from any fixed capture cycle.
+
 The core reads the held catalog entry when the write reaches stage C, up to
 about 71 core cycles after it took the request. A ring reset withdraws the
 request, and an acknowledge for a withdrawn request is not raised. The held
@@ -725,8 +737,10 @@ Every flop is a scan flop (SDFH) except the first stage of each synchroniser.
 The flow swaps the flops after the floorplan and stitches nine chains by
 location after global placement. Chains 0 to 7 hold the core registers in
 lengths that differ by at most one, and chain 8 holds the ring registers, so no
-chain crosses clocks and none ends on a synchroniser's first stage. SDFH has
-only QN, so each stage inverts, which a scan-shift simulation must allow for.
+chain crosses clocks and none ends on a synchroniser's first stage. Each
+scan_out is driven by an output buffer beside its port, because the last flop
+of a chain also drives functional logic. SDFH has only QN, so each stage
+inverts, which a scan-shift simulation must allow for.
 Clock gates are ICGx1 cells behind a wrapper with their test enable on
 scan_en, on the wide pipeline registers, the queue entries, the counters and
 the configuration registers.
@@ -741,7 +755,14 @@ own, tapped from the ungated core_clk tree where the arrival leads the
 registers' mean by 55 ps at SS. The taps are discrete, so the SRAM clocks lead
 by 21 to 59 ps at SS and 11 to 37 ps at FF. The lead gives the SRAM inputs,
 which need 50 ps of hold, their margin at FF, and the bank read data the same
-time at SS. Hold is repaired with a margin of 15 ps at both corners.
+time at SS. A leaf buffer that the tree builder leaves more than 15 um from
+the box around its registers is moved into the middle of them, because its
+long leaf wire otherwise slows the clock edge at the registers past the
+60 ps limit.
+
+Hold is repaired with a margin of 15 ps at both corners. During repair
+scan_en is free, with a minimum input delay of 0 at both clocks, so the
+shift mode's hold from scan_en to the SE pins is repaired with the rest.
 
 The constraints set no slew limit on clock paths, so the Liberty limits and
 the sign-off limit on clock pins apply.

@@ -100,7 +100,17 @@ foreach net [$block getNets] {
   }
   incr touched
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $old_cells]}] cells added, $touched nets to route again"
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name]} {
+    incr added
+  } elseif {[dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "ECO: $added cells added, $resized resized, $touched nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

@@ -103,4 +103,6 @@ Run      Commit   Result               Record
 bench-1  b429139  2 of 10 runs pass    bench-1.rst
 bench-2  8060b57  10 of 10 runs pass,  bench-2.rst
                   mutants 26/30, 18/20
+bench-3  f1fc681  10 of 10 runs pass,  bench-3.rst
+                  mutants 26/30, 18/20
 =======  =======  ===================  ================================

@@ -190,6 +190,11 @@ module hoolock_pse_tb;
   logic    count_window     = 1'b0;
   int      window_ops       = 0;
 
+  // Kind and handle of each descriptor by cookie, kept only while a
+  // directed step names its outputs
+  logic        record_outputs = 1'b0;
+  logic [11:0] seen_by_cookie[int];
+
   // Activity on the crossings, kept by the ring sequences
   logic    cat_active       = 1'b0;
   logic    cfg_active       = 1'b0;
@@ -440,6 +445,8 @@ module hoolock_pse_tb;
           fail($sformatf("descriptor accepted in cycle %0d with empty queues left after %0d cycles, not 9",
                          op.accept, core_cycle - op.accept));
       end
+      if (record_outputs)
+        seen_by_cookie[int'(seen[S_COOKIE_LSB +: 20])] = {kind, seen[S_HANDLE_LSB +: 10]};
       if (kind == SEL_PATH || kind == SEL_NOPATH) begin
         fb_pool.push_back({item.data[S_HANDLE_LSB +: 10], item.key_check, core_cycle});
         if (fb_pool.size() > 256)

@@ -277,6 +277,47 @@
   // ==========================================================================
   // Random traffic
   // ==========================================================================
+
+  // Feedback and a selection on a fresh row in the first slots that a fill
+  // leaves free behind it, in both orders. The slot right behind the fill is
+  // always empty, so these are the nearest operations that can meet it.
+  task automatic behind_fill(int rounds);
+    logic [1:0] kinds[3] = '{FB_ACK, FB_ECN, FB_LOSS};
+    op_t        op;
+    for (int n = 0; n < rounds; n++) begin
+      logic [49:0] key       = fresh_key();
+      int          set_index = int'(key[4:0]);
+      int          path      = range(0, PATHS - 1);
+      logic [15:0] draw      = 16'(path * 8192 + 4096);
+      int          way       = -1;
+      int          row;
+      quiesce();
+      for (int w = WAYS - 1; w >= 0; w--)
+        if (!shadow.valid[4 * set_index + w])
+          way = w;
+      if (way < 0)
+        way = shadow.victim(set_index);
+      row = 4 * set_index + way;
+
+      push_draw(key, group_low, 20'(n), draw);
+      op        = '0;
+      op.has_fb = 1'b1;
+      op.fb     = make_fb(kinds[n % 3], {7'(row), 3'(path)}, key[28:5], 8'd1, 20'(rnd()));
+      if (n % 2 == 0) begin
+        op.has_desc = 1'b1;
+        op.desc     = make_desc(key, 5'(group_low), 20'(n), '0, 1'b0);
+        op.target   = 1'b1;
+        op.draw     = draw;
+        push_op(op);
+      end else begin
+        push_draw(key, group_low, 20'(n), draw);
+        push_op(op);
+      end
+      push_draw(key, group_low, 20'(n), draw);
+    end
+    quiesce();
+  endtask
+
   task automatic test_random();
     int groups = seed % 3 == 0 ? 32 : 8;
     int phases = 6;
@@ -315,6 +356,10 @@
     group_low = 0;
     for (int n = 0; n < 16; n++)
       probe_defaults(range(3, 20));
+    behind_fill(24);
+    cfg_write(REG_DEF_WINDOW, 32'd2);
+    cfg_sync();
+    behind_fill(24);
     check_counters();
 
     // deep rows, where inflight passes 128 and weight sums pass 256
@@ -783,6 +828,73 @@
     end
   endtask
 
+  // The first operations after an idle core reset, with a default window
+  // in the ring other than its reset value. A selection and a feedback wait
+  // for the first ready cycle. Misses in one set then fill ways 0 to 3, and
+  // the next four take the tree victims 0, 2, 1 and 3.
+  task automatic first_after_reset();
+    int          set_index = (seed * 5) % SETS;
+    int          victims[4] = '{0, 2, 1, 3};
+    int          paths      = 0;
+    logic [49:0] keys[8];
+    logic [11:0] result;
+    op_t         op;
+
+    cfg_write(REG_DEF_WINDOW, 32'd2);
+    cfg_sync();
+    for (int n = 0; n < 8; n++)
+      keys[n] = {45'h0A5A_5000_0000 + 45'(n * 977), 5'(set_index)};
+    seen_by_cookie.delete();
+    record_outputs = 1'b1;
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_wait(16);
+    op          = '0;
+    op.has_fb   = 1'b1;
+    op.fb       = make_fb(FB_ACK, {7'(4 * set_index), 3'd1}, keys[0][28:5], 8'd1, '0);
+    op.has_desc = 1'b1;
+    op.desc     = make_desc(keys[0], 5'd1, 20'h80000, 16'(rnd()), 1'b0);
+    push_op(op);
+    core_rst_n = 1'b1;
+    wait_running();
+
+    // the fill's window comes from the copy, so 16 of 18 selections find a path
+    for (int n = 1; n < 18; n++)
+      push_desc(make_desc(keys[0], 5'd1, 20'h80000 + 20'(n), 16'(rnd()), 1'b0));
+    for (int n = 1; n < 8; n++)
+      push_desc(make_desc(keys[n], 5'(n % 4), 20'h90000 + 20'(n), 16'(rnd()), 1'b0));
+    quiesce();
+    record_outputs = 1'b0;
+
+    for (int n = 0; n < 18; n++) begin
+      if (!seen_by_cookie.exists(int'(20'h80000) + n)) begin
+        fail($sformatf("no output for selection %0d after the reset", n));
+        continue;
+      end
+      result = seen_by_cookie[int'(20'h80000) + n];
+      if (result[11:10] == SEL_PATH)
+        paths++;
+      if (result[9:3] != 7'(4 * set_index))
+        fail($sformatf("selection %0d after the reset left for row %0d, not %0d", n, result[9:3], 4 * set_index));
+    end
+    if (paths != 16)
+      fail($sformatf("%0d of 18 selections found a path with DEF_WINDOW 2, expected 16", paths));
+
+    for (int n = 1; n < 8; n++) begin
+      int way = n < WAYS ? n : victims[n - WAYS];
+      if (!seen_by_cookie.exists(int'(20'h90000) + n)) begin
+        fail($sformatf("no output for miss %0d after the reset", n));
+        continue;
+      end
+      result = seen_by_cookie[int'(20'h90000) + n];
+      if (result[9:3] != 7'(4 * set_index + way))
+        fail($sformatf("miss %0d after the reset filled way %0d, expected way %0d", n, result[4:3], way));
+    end
+    seen_by_cookie.delete();
+    check_counters();
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] values[COUNTERS];
     start_block(16'd0);
@@ -817,6 +929,7 @@
     read_counters(values);
     check_counters();
     expect_config();
+    first_after_reset();
 
     cfg_write(REG_DEF_WEIGHT, 32'd10);
     cfg_write(REG_DEF_WINDOW, 32'd3);
