@@ -741,7 +741,9 @@ chain crosses clocks and none ends on a synchroniser's first stage. Each
 scan_out is driven by an output buffer beside its port, because the last flop
 of a chain also drives functional logic. SDFH has only QN, so each stage
 inverts, which a scan-shift simulation must allow for.
-Clock gates are ICGx1 cells behind a wrapper with their test enable on
+Synthesis maps plain flops only, and after the swap the repairs may size the
+scan flops (SDFHx1 to SDFHx4) and change their threshold voltage. Clock gates
+are ICGx1 cells behind a wrapper with their test enable on
 scan_en, on the wide pipeline registers, the queue entries, the counters and
 the configuration registers.
 

@@ -33,6 +33,7 @@ report_tns -digits 1
 
 # Setup repair stops after a bounded effort, because the remaining misses
 # are in the RTL and an unbounded pass takes most of an hour there.
+source $::env(HOOLOCK_ROOT)/flow/scan_sizes.tcl
 repair_timing_helper -setup -max_iterations $::env(HOOLOCK_SETUP_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement

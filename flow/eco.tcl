@@ -11,6 +11,7 @@ read_sdc $::env(HOOLOCK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(HOOLOCK_ROOT)/flow/scan_sizes.tcl
 
 # ASAP7 has one set of extraction rules, so every corner reads the same file.
 foreach corner $::env(CORNERS) {

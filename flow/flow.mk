@@ -127,8 +127,8 @@ STAGE_FILES_floorplan = flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_pl
                         flow/pin_order.tcl flow/pdn.tcl flow/set_rc.tcl constraints/pin_order.csv
 STAGE_FILES_place     = flow/scan_stitch.tcl flow/global_connect.tcl
 STAGE_FILES_cts       = flow/clock_detach.tcl flow/clock_leaves.tcl flow/clock_macros.tcl flow/cts_repair.tcl \
-                        flow/scan_enable.tcl
-STAGE_FILES_route     = flow/route_layers.tcl flow/route_repair.tcl
+                        flow/scan_enable.tcl flow/scan_sizes.tcl
+STAGE_FILES_route     = flow/route_layers.tcl flow/route_repair.tcl flow/scan_sizes.tcl
 STAGE_FILES_finish    = flow/final_corners.tcl
 
 # Section titles of config.mk, with an underscore for a space
@@ -229,7 +229,7 @@ ECO_VARIANT    ?= eco
 ECO_RESULTS    := $(FLOW_WORK)/results/asap7/hoolock_pse/$(ECO_VARIANT)
 FLOW_SIGNED    := $(ECO_RESULTS)
 
-STAGE_FILES_eco    = flow/eco.tcl flow/scan_enable.tcl flow/route_layers.tcl
+STAGE_FILES_eco    = flow/eco.tcl flow/scan_enable.tcl flow/scan_sizes.tcl flow/route_layers.tcl
 STAGE_SECTIONS_eco = ECO
 HASH_eco           = $(call stage_hash,eco,$(HASH_finish))
 

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 global_route -start_incremental
+source $::env(HOOLOCK_ROOT)/flow/scan_sizes.tcl
 repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(HOOLOCK_SETUP_ITERATIONS)
 repair_timing_helper -hold
