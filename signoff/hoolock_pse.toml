@@ -9,10 +9,15 @@ design  = "design.json"
 # tool's time-out is tripled.
 patience = 3
 
+# The signed-off layout is the ECO stage's; -D layout=base reads the
+# finished block before it.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/results/asap7/hoolock_pse/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/hoolock_pse/eco/6_final.odb"
-gds   = "build/flow/results/asap7/hoolock_pse/eco/6_final.gds"
+odb   = "build/flow/results/asap7/hoolock_pse/$layout/6_final.odb"
+gds   = "build/flow/results/asap7/hoolock_pse/$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
