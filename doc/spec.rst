@@ -412,30 +412,30 @@ The registers are 32 bits wide and live in the ring clock domain. Unused bits
 read as zero. A write of 0 to DEF_WEIGHT, DEF_WINDOW, MAX_WEIGHT or MAX_WINDOW
 stores 1.
 
-=========  ===============  ======  ===========  ==============================
-Address    Name             Access  Reset        Function
-=========  ===============  ======  ===========  ==============================
-16'h0000   ID               RO      32'h484F4C4B block identifier
-16'h0001   STATUS           RO      0            bit 0 core running, bit 1
-                                                 catalog write busy, bit 2
-                                                 snapshot busy, bit 3
-                                                 configuration copy busy
-16'h0010   DEF_WEIGHT       RW      16           [7:0] weight after a fill
-16'h0011   DEF_WINDOW       RW      8            [7:0] window after a fill
-16'h0012   DEF_SRTT         RW      0            [15:0] srtt after a fill
-16'h0013   MAX_WEIGHT       RW      64           [7:0] ceiling of weight growth
-16'h0014   MAX_WINDOW       RW      32           [7:0] ceiling of window growth
-16'h0015   PROBE_GAP        RW      256          [15:0] core cycles per visit
-16'h0020   SNAPSHOT         WO                   any write copies the counters
-16'h0030   CAT_DATA0        RW      0            container[31:0]
-16'h0031   CAT_DATA1        RW      0            container[63:32]
-16'h0032   CAT_DATA2        RW      0            container[95:64]
-16'h0033   CAT_DATA3        RW      0            container[127:96]
-16'h0034   CAT_INDEX        RW      0            [7:0] a write starts the
-                                                 catalog write of CAT_DATA
-16'h0040   COUNTER0 to 8    RO      0            counters of section 3.9,
-           (to 16'h0048)                         as of the last snapshot
-=========  ===============  ======  ===========  ==============================
+=========  ===============  ======  ============  ==============================
+Address    Name             Access  Reset         Function
+=========  ===============  ======  ============  ==============================
+16'h0000   ID               RO      32'h484F4C4B  block identifier
+16'h0001   STATUS           RO      0             bit 0 core running, bit 1
+                                                  catalog write busy, bit 2
+                                                  snapshot busy, bit 3
+                                                  configuration copy busy
+16'h0010   DEF_WEIGHT       RW      16            [7:0] weight after a fill
+16'h0011   DEF_WINDOW       RW      8             [7:0] window after a fill
+16'h0012   DEF_SRTT         RW      0             [15:0] srtt after a fill
+16'h0013   MAX_WEIGHT       RW      64            [7:0] ceiling of weight growth
+16'h0014   MAX_WINDOW       RW      32            [7:0] ceiling of window growth
+16'h0015   PROBE_GAP        RW      256           [15:0] core cycles per visit
+16'h0020   SNAPSHOT         WO                    any write copies the counters
+16'h0030   CAT_DATA0        RW      0             container[31:0]
+16'h0031   CAT_DATA1        RW      0             container[63:32]
+16'h0032   CAT_DATA2        RW      0             container[95:64]
+16'h0033   CAT_DATA3        RW      0             container[127:96]
+16'h0034   CAT_INDEX        RW      0             [7:0] a write starts the
+                                                  catalog write of CAT_DATA
+16'h0040   COUNTER0 to 8    RO      0             counters of section 3.9,
+           (to 16'h0048)                          as of the last snapshot
+=========  ===============  ======  ============  ==============================
 
 SNAPSHOT reads as zero. A read takes the 32-bit value as byte 4 passes, never
 returns NOT_READY, and returns zero with BAD_ADDR for an unknown address. Only
@@ -672,15 +672,15 @@ are on M5, west and east pins on M4.
 The grid is given below. The block's VDD and VSS pins are the M9 straps, where
 the chip grid feeds the block.
 
-=======  ======================  ==========  =========
-Layer    Use                     Width (um)  Pitch (um)
-=======  ======================  ==========  =========
-M1, M2   rails on every row      0.018       0.54
-M5       straps, core and macros 0.12        2.16
-M6       straps                  0.288       4.32
-M7       straps                  0.544       10.8
-M8, M9   straps, block pins      1.6         10.8
-=======  ======================  ==========  =========
+=======  ========================  ==========  ==========
+Layer    Use                       Width (um)  Pitch (um)
+=======  ========================  ==========  ==========
+M1, M2   rails on every row        0.018       0.54
+M5       straps, core and macros   0.12        2.16
+M6       straps                    0.288       4.32
+M7       straps                    0.544       10.8
+M8, M9   straps, block pins        1.6         10.8
+=======  ========================  ==========  ==========
 
 On M7 to M9 each VDD strap has its VSS strap beside it (0.352 um apart on M7,
 1.0 um on M8 and M9), and the pairs start with VDD at 5.4 um from the core's

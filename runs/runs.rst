@@ -13,8 +13,9 @@ Each placement run below was made from a clean build folder with ``make
 flow-ci`` (run place-2 with the ORFS ``place`` target) at the thread count
 given. For the placement runs, slack is setup at the slow corner in mode func
 with placement parasitics and ideal clocks, and hold is at the same corner.
-For run route-1 the figures are the sign-off command's, on the extracted
-layout with propagated clocks, and TNS is the sum of its setup misses.
+For runs route-1 and route-2 the figures are the sign-off command's, on the
+extracted layout with propagated clocks, and TNS is the sum of its setup
+misses.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -91,18 +92,30 @@ layout with propagated clocks, and TNS is the sum of its setup misses.
      - 8,294.2
      - 8 and 14
      - route-1.rst
+   * - route-2
+     - a373529, back end of da7c933
+     - GDS and full sign-off before the ECO stage (make signoff from a clean checkout, ECO unfinished)
+     - -0.230
+     - -13.36
+     - +0.0077 (FF, both modes)
+     - 0
+     - 0
+     - 69,511
+     - 8,256.3
+     - 12 and 14
+     - route-2.rst
 
 2. Bench runs
 =============
 
 The sign-off bench run below is recorded separately.
 
-=======  =======  ===================  ================================
-Run      Commit   Result               Record
-=======  =======  ===================  ================================
-bench-1  b429139  2 of 10 runs pass    bench-1.rst
-bench-2  8060b57  10 of 10 runs pass,  bench-2.rst
+=======  =======  =====================  ================================
+Run      Commit   Result                 Record
+=======  =======  =====================  ================================
+bench-1  b429139  2 of 10 runs pass      bench-1.rst
+bench-2  8060b57  10 of 10 runs pass,    bench-2.rst
                   mutants 26/30, 18/20
-bench-3  f1fc681  10 of 10 runs pass,  bench-3.rst
+bench-3  f1fc681  10 of 10 runs pass,    bench-3.rst
                   mutants 26/30, 18/20
-=======  =======  ===================  ================================
+=======  =======  =====================  ================================

@@ -3,7 +3,7 @@ hoolock_pse,bench_cycles,10454
 hoolock_pse,bench_gap_checks,1614
 hoolock_pse,bench_latency_checks,12
 hoolock_pse,bench_ops_per_kcycle,1000
-hoolock_pse,bench_peak_inflight,184
+hoolock_pse,bench_peak_inflight,196
 hoolock_pse,bench_ready_checks,2532
 hoolock_pse,bench_workload_end_ns,10979.3
 hoolock_pse,bench_workload_start_ns,9867.3
