@@ -118,6 +118,7 @@ export HOOLOCK_SETUP_ITERATIONS    = 300
 export HOOLOCK_ROUTE_ADJUSTMENT    = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export PRE_GLOBAL_ROUTE_TCL        = $(HOOLOCK_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL       = $(HOOLOCK_FLOW)/route_repair.tcl
+export HOOLOCK_ROUTE_SLEW_MARGIN   = 20
 export SKIP_INCREMENTAL_REPAIR     = 1
 
 # ------------------------------------------------------------------------------

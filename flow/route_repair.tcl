@@ -9,7 +9,10 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 source $::env(HOOLOCK_ROOT)/flow/scan_sizes.tcl
-repair_design_helper
+
+# Global-route parasitics read a long net's slew about a tenth low against
+# extraction (one 50-load net in run route-2), hence the margin.
+repair_design -slew_margin $::env(HOOLOCK_ROUTE_SLEW_MARGIN) -verbose
 repair_timing_helper -setup -max_iterations $::env(HOOLOCK_SETUP_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement
