@@ -131,4 +131,8 @@ export POST_FINAL_REPORT_TCL       = $(HOOLOCK_FLOW)/final_corners.tcl
 # ECO
 # ------------------------------------------------------------------------------
 
-export HOOLOCK_ECO_TNS_PERCENT     = 5
+export HOOLOCK_ECO_CLOCK_SINK_REACH = 80
+export HOOLOCK_ECO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
+export HOOLOCK_ECO_SLEW_MARGIN      = 20
+export HOOLOCK_ECO_TNS_PERCENT      = 0
+export HOOLOCK_ECO_SETUP_ITERATIONS = 100

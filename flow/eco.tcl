@@ -48,13 +48,99 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Far clock sinks
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a register far from the rest of its leaf: in run
+# route-2 the ring reset synchroniser stood 135 um from its leaf's other
+# registers and saw 128 ps of clock slew at typical. Registers farther than
+# the reach from their leaf buffer get a clock buffer of their own beside
+# them, so that the long wire drives one buffer input instead of a clock pin.
+remove_fillers
+set dbu         [$block getDbUnitsPerMicron]
+set sink_reach  [expr {$::env(HOOLOCK_ECO_CLOCK_SINK_REACH) * $dbu}]
+set sink_count  0
+set clock_nets  {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+    lappend clock_nets $net
+  }
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach net $clock_nets {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0} continue
+  lassign [pin_point $driver] dx dy
+
+  # Far registers near one another share a buffer.
+  set groups {}
+  foreach sink $sinks {
+    lassign [pin_point $sink] sx sy
+    if {abs($sx - $dx) + abs($sy - $dy) <= $sink_reach} continue
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] gx gy members
+      if {abs($sx - $gx) + abs($sy - $gy) <= $sink_reach / 2} {
+        lappend members $sink
+        lset groups $index [list $gx $gy $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $sx $sy [list $sink]]
+    }
+  }
+
+  foreach group $groups {
+    lassign $group gx gy members
+    set pins {}
+    foreach sink $members {
+      lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      puts [format "Far clock sink %s/%s on %s: %.1f um from its leaf buffer" \
+        [[$sink getInst] getName] [[$sink getMTerm] getName] [$net getName] \
+        [expr {double(abs([lindex [pin_point $sink] 0] - $dx) + abs([lindex [pin_point $sink] 1] - $dy)) / $dbu}]]
+    }
+    set name eco_clock_sink_$sink_count
+    insert_buffer -buffer_cell $::env(HOOLOCK_ECO_CLOCK_BUFFER) -net [get_nets [$net getName]] \
+      -load_pins $pins -location [list [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+
+    # insert_buffer appends a number to the names given, so the new net is
+    # found from the register's pin.
+    set new_net [[lindex $members 0] getNet]
+    $new_net setSigType CLOCK
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        puts "Far clock sink buffer [[$iterm getInst] getName] drives [$new_net getName]"
+      }
+    }
+    incr sink_count
+  }
+}
+puts "Far clock sinks: $sink_count buffers added"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
 # The routed database keeps no global routes, which the repair needs for the
 # nets that it changes, so the block is routed globally once more. The
 # detailed wires stay as they are.
-remove_fillers
 source $::env(HOOLOCK_ROOT)/flow/route_layers.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -65,10 +151,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Setup repair works on the worst endpoint only and with a bounded effort,
+# because each resized cell costs detailed routing: a 5% pass in run route-2
+# resized 1,726 cells and took most of an hour to route again.
 global_route -start_incremental
-
+repair_design -slew_margin $::env(HOOLOCK_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
-  -max_iterations $::env(HOOLOCK_SETUP_ITERATIONS) -verbose
+  -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells may move, so every other cell is locked while
