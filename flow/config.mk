@@ -99,6 +99,14 @@ export POST_CTS_TCL                = $(HOOLOCK_FLOW)/cts_repair.tcl
 export HOOLOCK_CLOCK_LEAF_REACH    = 15
 export SKIP_CTS_REPAIR_TIMING      = 1
 
+# The U-stage row registers capture the candidate picks and launch only to
+# the bank write pins, which leave them time: after the tree they missed by
+# 222 ps as captures and met by 82 ps as launches (run route-3). Five
+# buffers (about 110 ps at SS) gave the best slack whose hold still repaired
+# (run skew-1).
+export HOOLOCK_CLOCK_DELAYS        = u_core.u_state_unit.u_u_row_gate.u_icg 5
+export HOOLOCK_CLOCK_DELAY_CELL    = BUFx4_ASAP7_75t_L
+
 # The SRAM clock pins lead the registers by this much at the slow corner,
 # which leaves about half of it at the fast corner for the SRAMs' 50 ps hold.
 export HOOLOCK_MACRO_CLOCK_ADVANCE = 55

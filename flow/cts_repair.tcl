@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 set_wire_rc -clock -layer $::env(HOOLOCK_CLOCK_LAYER)
 
 source $::env(HOOLOCK_ROOT)/flow/clock_leaves.tcl
+source $::env(HOOLOCK_ROOT)/flow/clock_skew.tcl
 source $::env(HOOLOCK_ROOT)/flow/clock_macros.tcl
 
 # ------------------------------------------------------------------------------
