@@ -762,9 +762,29 @@ the box around its registers is moved into the middle of them, because its
 long leaf wire otherwise slows the clock edge at the registers past the
 60 ps limit.
 
+The U-stage row registers (the branch behind the U-stage row clock gate)
+capture the candidate picks at the end of stage P and launch only to the bank
+write pins, which leave them time. Their whole branch is therefore delayed by
+a chain of five BUFx4 buffers behind the gate, about 110 ps at SS (useful
+skew). On one placement the worst setup slack after the tree's repair went
+from -222 ps to -93 ps with it. Hold is repaired after the delay.
+
 Hold is repaired with a margin of 15 ps at both corners. During repair
 scan_en is free, with a minimum input delay of 0 at both clocks, so the
 shift mode's hold from scan_en to the SE pins is repaired with the rest.
+
+9.4 Routing and ECO
+-------------------
+
+The repair after global routing fixes slew with a margin of 20%, because
+global-route parasitics read the slew of long nets about a tenth low against
+extraction. The ECO stage works on the routed database and is signed off in
+place of it. It gives each register that stands more than 80 um from its leaf
+clock buffer a BUFx4 of its own beside it, so that the long leaf wire drives
+one buffer input and no clock pin. It then repairs slew with a margin of 20%,
+setup on the worst endpoint for at most 100 moves and hold with a margin of
+15 ps. Only new and resized cells may move in legalisation, and only nets
+whose pins changed or moved are routed again.
 
 The constraints set no slew limit on clock paths, so the Liberty limits and
 the sign-off limit on clock pins apply.

@@ -104,6 +104,30 @@ misses.
      - 8,256.3
      - 12 and 14
      - route-2.rst
+   * - route-3
+     - a373529, back end of 9d6f509
+     - global route (make signoff from a clean checkout on a new machine, stopped in detailed routing for the useful skew)
+     - -0.114 (global route)
+     - -3.91
+     - +0.014 (flow)
+     - 0
+     - not run
+     - not read
+     - not read
+     - 12
+     - skew-1.rst
+   * - skew-1
+     - a373529, back end of 9d6f509 with trial delays
+     - clock tree, six trials on the placement of route-3
+     - -0.093 (five buffers, after the tree)
+     - -3.01
+     - +0.0147 (flow)
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2 to 5
+     - skew-1.rst
 
 2. Bench runs
 =============
