@@ -107,9 +107,9 @@ misses.
    * - route-3
      - a373529, back end of 9d6f509
      - global route (make signoff from a clean checkout on a new machine, stopped in detailed routing for the useful skew)
-     - -0.114 (global route)
-     - -3.91
-     - +0.014 (flow)
+     - -0.233 (global route)
+     - -15.97
+     - +0.0147 (flow)
      - 0
      - not run
      - not read
