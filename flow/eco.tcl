@@ -48,6 +48,28 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Global routes
+# ------------------------------------------------------------------------------
+
+# The routed database keeps no global routes, which the repair needs for the
+# nets that it changes, so the block is routed globally once more. The
+# detailed wires stay as they are. Netlist changes come after this: with two
+# buffers inserted first, the router routed only their two nets, and the
+# repair stopped on the rest (RSZ-0074, run route-4).
+remove_fillers
+source $::env(HOOLOCK_ROOT)/flow/route_layers.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+
+puts "With global-route parasitics"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
 # Far clock sinks
 # ------------------------------------------------------------------------------
 
@@ -56,7 +78,6 @@ foreach inst [$block getInsts] {
 # registers and saw 128 ps of clock slew at typical. Registers farther than
 # the reach from their leaf buffer get a clock buffer of their own beside
 # them, so that the long wire drives one buffer input instead of a clock pin.
-remove_fillers
 set dbu         [$block getDbUnitsPerMicron]
 set sink_reach  [expr {$::env(HOOLOCK_ECO_CLOCK_SINK_REACH) * $dbu}]
 set sink_count  0
@@ -138,23 +159,9 @@ puts "Far clock sinks: $sink_count buffers added"
 # Repair
 # ------------------------------------------------------------------------------
 
-# The routed database keeps no global routes, which the repair needs for the
-# nets that it changes, so the block is routed globally once more. The
-# detailed wires stay as they are.
-source $::env(HOOLOCK_ROOT)/flow/route_layers.tcl
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-
-puts "With global-route parasitics"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
 # Setup repair works on the worst endpoint only and with a bounded effort,
 # because each resized cell costs detailed routing: a 5% pass in run route-2
 # resized 1,726 cells and took most of an hour to route again.
-global_route -start_incremental
 repair_design -slew_margin $::env(HOOLOCK_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
   -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -verbose
