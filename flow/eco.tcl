@@ -80,6 +80,7 @@ global_route -start_incremental
 # them, so that the long wire drives one buffer input instead of a clock pin.
 set dbu         [$block getDbUnitsPerMicron]
 set sink_reach  [expr {$::env(HOOLOCK_ECO_CLOCK_SINK_REACH) * $dbu}]
+set sink_master [[ord::get_db] findMaster $::env(HOOLOCK_ECO_CLOCK_BUFFER)]
 set sink_count  0
 set clock_nets  {}
 foreach net [$block getNets] {
@@ -129,26 +130,20 @@ foreach net $clock_nets {
 
   foreach group $groups {
     lassign $group gx gy members
-    set pins {}
+    set name   eco_clock_sink_$sink_count
+    set buffer [odb::dbInst_create $block $sink_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {$gx - [$sink_master getWidth] / 2}] [expr {$gy - [$sink_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
     foreach sink $members {
-      lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-      puts [format "Far clock sink %s/%s on %s: %.1f um from its leaf buffer" \
+      $sink disconnect
+      $sink connect $output
+      puts [format "Far clock sink %s/%s on %s: %.1f um from its leaf buffer, now on %s" \
         [[$sink getInst] getName] [[$sink getMTerm] getName] [$net getName] \
-        [expr {double(abs([lindex [pin_point $sink] 0] - $dx) + abs([lindex [pin_point $sink] 1] - $dy)) / $dbu}]]
-    }
-    set name eco_clock_sink_$sink_count
-    insert_buffer -buffer_cell $::env(HOOLOCK_ECO_CLOCK_BUFFER) -net [get_nets [$net getName]] \
-      -load_pins $pins -location [list [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]] \
-      -buffer_name $name -net_name ${name}_net
-
-    # insert_buffer appends a number to the names given, so the new net is
-    # found from the register's pin.
-    set new_net [[lindex $members 0] getNet]
-    $new_net setSigType CLOCK
-    foreach iterm [$new_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        puts "Far clock sink buffer [[$iterm getInst] getName] drives [$new_net getName]"
-      }
+        [expr {double(abs([lindex [pin_point $sink] 0] - $dx) + abs([lindex [pin_point $sink] 1] - $dy)) / $dbu}] $name]
     }
     incr sink_count
   }
