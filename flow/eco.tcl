@@ -150,6 +150,12 @@ foreach net $clock_nets {
 }
 puts "Far clock sinks: $sink_count buffers added"
 
+# The new nets get global routes and parasitics before the repair reads them
+# (EST-0104 otherwise).
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
