@@ -70,6 +70,18 @@ report_tns -digits 1
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Setup repair works on the worst endpoint only and with a bounded effort,
+# because each resized cell costs detailed routing: a 5% pass in run route-2
+# resized 1,726 cells and took most of an hour to route again.
+repair_design -slew_margin $::env(HOOLOCK_ECO_SLEW_MARGIN) -verbose
+repair_timing -setup -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
+  -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# ------------------------------------------------------------------------------
 # Far clock sinks
 # ------------------------------------------------------------------------------
 
@@ -78,6 +90,9 @@ global_route -start_incremental
 # registers and saw 128 ps of clock slew at typical. Registers farther than
 # the reach from their leaf buffer get a clock buffer of their own beside
 # them, so that the long wire drives one buffer input instead of a clock pin.
+# This comes after the repair, because the estimator stops on the new nets
+# until they are routed (EST-0104). The buffer delays those registers' clock
+# by about 12 ps at FF, within the 15 ps hold margin of the repairs.
 set dbu         [$block getDbUnitsPerMicron]
 set sink_reach  [expr {$::env(HOOLOCK_ECO_CLOCK_SINK_REACH) * $dbu}]
 set sink_master [[ord::get_db] findMaster $::env(HOOLOCK_ECO_CLOCK_BUFFER)]
@@ -150,23 +165,9 @@ foreach net $clock_nets {
 }
 puts "Far clock sinks: $sink_count buffers added"
 
-# The new nets get global routes and parasitics before the repair reads them
-# (EST-0104 otherwise).
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
-
 # ------------------------------------------------------------------------------
-# Repair
+# Legalisation
 # ------------------------------------------------------------------------------
-
-# Setup repair works on the worst endpoint only and with a bounded effort,
-# because each resized cell costs detailed routing: a 5% pass in run route-2
-# resized 1,726 cells and took most of an hour to route again.
-repair_design -slew_margin $::env(HOOLOCK_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
-  -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells may move, so every other cell is locked while
 # the placement is legalised.
