@@ -26,13 +26,20 @@ report_tns -digits 1
 
 set block [ord::get_db_block]
 
-# Every net's pins with their cells, masters and places, to find afterwards
-# the nets whose wiring no longer fits.
+# The threshold-voltage flavours of an ASAP7 cell share one layout, so a
+# swap between them keeps the cell's place and its wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+# Every net's pins with their cells' footprints and places, to find
+# afterwards the nets whose wiring no longer fits.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$iterm getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    lappend pins [list [$iterm getName] [footprint $inst] [$inst getLocation] [$inst getOrient]]
   }
   lsort $pins
 }
@@ -43,8 +50,10 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 set old_cells [dict create]
+set old_footprints [dict create]
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]
+  dict set old_footprints [$inst getName] [footprint $inst]
 }
 
 # ------------------------------------------------------------------------------
@@ -169,13 +178,14 @@ puts "Far clock sinks: $sink_count buffers added"
 # Legalisation
 # ------------------------------------------------------------------------------
 
-# Only new and resized cells may move, so every other cell is locked while
-# the placement is legalised.
+# Only new and resized cells may move, so every other cell, and every cell
+# that only changed its threshold voltage, is locked while the placement is
+# legalised.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $old_footprints $name] && [dict get $old_footprints $name] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -201,15 +211,18 @@ foreach net [$block getNets] {
 }
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $old_cells $name]} {
     incr added
-  } elseif {[dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $old_footprints $name] ne [footprint $inst]} {
     incr resized
+  } elseif {[dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
-puts "ECO: $added cells added, $resized resized, $touched nets to route again"
+puts "ECO: $added cells added, $resized resized, $swapped swapped in threshold voltage, $touched nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
