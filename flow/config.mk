@@ -139,7 +139,10 @@ export POST_FINAL_REPORT_TCL       = $(HOOLOCK_FLOW)/final_corners.tcl
 # ECO
 # ------------------------------------------------------------------------------
 
-export HOOLOCK_ECO_CLOCK_SINK_REACH = 80
+# The three registers whose clock slew missed 60 ps at TT stood 57 to 60 um
+# from their leaf buffers (run route-4, first ECO); those that passed, 54 um
+# at most.
+export HOOLOCK_ECO_CLOCK_SINK_REACH = 55
 export HOOLOCK_ECO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
 export HOOLOCK_ECO_SLEW_MARGIN      = 20
 export HOOLOCK_ECO_TNS_PERCENT      = 0
