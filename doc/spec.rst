@@ -779,12 +779,15 @@ shift mode's hold from scan_en to the SE pins is repaired with the rest.
 The repair after global routing fixes slew with a margin of 20%, because
 global-route parasitics read the slew of long nets about a tenth low against
 extraction. The ECO stage works on the routed database and is signed off in
-place of it. It gives each register that stands more than 80 um from its leaf
-clock buffer a BUFx4 of its own beside it, so that the long leaf wire drives
-one buffer input and no clock pin. It then repairs slew with a margin of 20%,
-setup on the worst endpoint for at most 100 moves and hold with a margin of
-15 ps. Only new and resized cells may move in legalisation, and only nets
-whose pins changed or moved are routed again.
+place of it. It repairs slew with a margin of 20%, setup on the worst
+endpoint for at most 100 moves and hold with a margin of 15 ps. It then gives
+each register that stands more than 55 um from its leaf clock buffer a BUFx4
+of its own beside it, so that the long leaf wire drives one buffer input and
+no clock pin. That buffer delays the register's clock by about 12 ps at FF,
+within the hold margin. Only new and resized cells may move in legalisation.
+A swap between threshold voltages keeps the cell in place with its wires,
+because the flavours share one layout, and only nets whose pins changed or
+moved are routed again.
 
 The constraints set no slew limit on clock paths, so the Liberty limits and
 the sign-off limit on clock pins apply.

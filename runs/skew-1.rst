@@ -73,10 +73,39 @@ after a few hundred buffers, and a buffer of their own on the links did not
 let it finish. Five buffers were taken (commit 0164e78). The link buffers
 were not committed.
 
-4. Open
+4. Chains by clock branch
+=========================
+
+Two further trials changed the scan stitch so that the flops of the delayed
+branch form one run at the end of each chain, which cuts the links into the
+branch from 180 to 7, with nine delay buffers. Neither change was committed.
+
+===============================================  ===========  ==========  ============
+Trial (nine delay buffers, chains by branch)     Setup WNS    Hold WNS    Hold buffers
+===============================================  ===========  ==========  ============
+links into the branch buffered before repair     -47.3 ps     -11.0 ps    25
+inputs behind setup-critical registers buffered  -72.8 ps     -40.2 ps    115
+after repair (13 links), tree stage
+the same, after global routing and its repair    -60.4 ps     +10.7 ps
+===============================================  ===========  ==========  ============
+
+The second trial ran as ``make signoff`` in a clone of its own and was
+stopped in detailed routing, because it and the ECO stage of run route-4
+together used all 47 GB of the machine. Hold repair after the tree again
+stopped with RSZ-0064, now on the remaining scan inputs at the entry of the
+delayed run (``u_word[6][34]`` at -40.2 ps), and the repair after global
+routing cleared them.
+
+Run route-4 then showed that a register at either end of a chain is a port
+register for the sign-off command's port-skew check in func, and five chain
+ends that the stitch by location had put in the delayed branch missed the
+56 ps bound by up to 39 ps. A chain that ends in the delayed run would miss
+it by more.
+
+5. Open
 =======
 
-The larger delays need scan chains that enter and leave the delayed branch
-at few points, so stitching by location within each clock branch is the next
-trial. The setup-only figure at nine buffers (-57.2 ps before hold repair)
-puts the next limit in the stage-P products (``p_product[1][47]``).
+The next trial keeps both ends of each chain outside the delayed branch (a
+run of ordinary flops, the delayed run, then ordinary flops again), with nine
+delay buffers. The setup-only figure at nine buffers (-57.2 ps before hold
+repair) puts the next limit in the stage-P products (``p_product[1][47]``).
