@@ -13,9 +13,9 @@ Each placement run below was made from a clean build folder with ``make
 flow-ci`` (run place-2 with the ORFS ``place`` target) at the thread count
 given. For the placement runs, slack is setup at the slow corner in mode func
 with placement parasitics and ideal clocks, and hold is at the same corner.
-For runs route-1 and route-2 the figures are the sign-off command's, on the
-extracted layout with propagated clocks, and TNS is the sum of its setup
-misses.
+For runs route-1, route-2 and route-4 the figures are the sign-off command's,
+on the extracted layout with propagated clocks, and TNS is the sum of its
+setup misses. For runs route-3 and skew-1 they are the flow's own.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -128,6 +128,18 @@ misses.
      - not read
      - 2 to 5
      - skew-1.rst
+   * - route-4
+     - a373529, back end of f172678
+     - GDS, ECO and full sign-off (make signoff from a clean checkout)
+     - -0.106
+     - -3.05
+     - +0.0056 (FF, both modes)
+     - 0
+     - 0
+     - 72,635
+     - 8,483.8
+     - 12
+     - route-4.rst
 
 2. Bench runs
 =============

@@ -11,52 +11,51 @@ probe requests in idle slots. Registers are reached over an 8-bit ring on a
 250 MHz clock of its own. The block is the flat level `hoolock_pse` in ASAP7
 with 13 SRAM macros.
 
-![Routed block, run route-2](runs/hoolock_pse_routed.png)
+![Routed block after the ECO stage, run route-4](runs/hoolock_pse_routed.png)
 
 The block is **not signed off**. `make signoff`, started from a clean
-checkout (run route-2, commit da7c933), rebuilt the block to GDS. Its ECO
-stage had not finished routing when this was recorded, so the sign-off
-command was run on the finished block before the ECO (`-D layout=base`). It
-passes every check except those listed with their figures in
-`signoff/pending`: setup at SS misses the clock by 0.230 ns in stage P, two
-clock pins of the ring reset synchroniser have slews of 127.7 ps against
-60 ps, and one net of 50 loads misses the 320 ps data slew limit by up to
-41 ps. The misses of run route-1 in shift hold,
-scan port buffers, clock slew on the gated leaves and IR drop (now 1.30% VDD
-and 1.60% VSS) are fixed. The placement target of -0.056 ns was missed after
-three rounds of RTL work (best -0.202 ns). The RTL is frozen at commit
-a373529 with a die of 182.736 x 114.210 um (20,870.3 um2), a core of
-178.416 x 109.890 um (19,606.1 um2) and a starting utilization of 54.10%
+checkout (run route-4, commit f172678), rebuilt the block to GDS, ran the ECO
+stage on the routed block, and ran the sign-off command and the project's own
+checks on its database. Every check passes except those listed with their
+figures in `signoff/pending`: setup at SS misses the clock by 0.106 ns at 38
+endpoints from stage P into the U-stage candidate registers, and nine port
+registers in func are clocked up to 0.095 ns from the mean against 0.056 ns,
+six of them scan chain ends that fall in the U-stage row clock branch, which
+is delayed by five buffers to gain setup (useful skew). The clock-pin and
+data slew misses of run route-2 are fixed. The placement target of -0.056 ns
+was missed after three rounds of RTL work (best -0.202 ns). The RTL is frozen
+at commit a373529 with a die of 182.736 x 114.210 um (20,870.3 um2), a core
+of 178.416 x 109.890 um (19,606.1 um2) and a starting utilization of 54.10%
 (specification, sections 8.1 and 10).
 
 ## Targets and results
 
 Each figure names the run and commit that produced it (see `runs/runs.rst`).
-Routed figures are the sign-off command's on run route-2, RTL of commit
-a373529 with the back end of commit da7c933, on the finished block before the ECO stage
-(`-D layout=base`), because the ECO stage had not finished its routing when
-this record was made.
+Routed figures are the sign-off command's on run route-4, RTL of commit
+a373529 with the back end of commit f172678, on the database of the ECO
+stage.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | routed: WNS -0.230 ns, 238 endpoints, -13.36 ns in all (TT +0.096, FF +0.256), pending | route-2, da7c933 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | routed: WNS -0.106 ns, 38 endpoints, -3.05 ns in all (TT +0.160, FF +0.244), pending | route-4, f172678 |
 | Placed timing within about 5% | WNS >= -0.056 ns | -0.209 ns (best trial -0.202 ns), pending | place-3, place-4, a373529 |
-| Ring clock | 4.0 ns | routed: setup met (+1.32 ns in the flow's report) | route-2, da7c933 |
-| Hold, both modes, SS TT FF | >= 0 | func and shift: +0.0077 ns at FF, +0.018 ns at TT, +0.031 ns at SS | route-2, da7c933 |
-| Clock-pin slew at TT | <= 60 ps | 127.7 ps at 2 of 6,428 pins (ring reset synchroniser), pending | route-2, da7c933 |
-| Data slew (Liberty limit) | <= 320 ps | 353 ps at SS and 361 ps at FF on 34 pins of one net, pending | route-2, da7c933 |
+| Ring clock | 4.0 ns | routed: setup met (+1.32 ns in the flow's report) | route-4, f172678 |
+| Hold, both modes, SS TT FF | >= 0 | func and shift: +0.0056 ns at FF, +0.013 ns at TT, +0.029 ns at SS | route-4, f172678 |
+| Clock-pin slew at TT | <= 60 ps | 59.6 ps, 0 of 6,428 pins over | route-4, f172678 |
+| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | func: 0.095 ns at 9 of 592 at SS, 5 at TT, within at FF; shift within; pending | route-4, f172678 |
+| Data slew (Liberty limit) | <= 320 ps | 318 ps at FF, 0 pins over | route-4, f172678 |
 | Starting utilization, outline 1.6:1 | 54% | 54.10%, die 182.736 x 114.210 um | place-3, a373529 |
-| Cells | about 50,000 | 51,518 synthesised, 69,511 placed | route-2, da7c933 |
-| SLVT share | <= 32% of cells | 22.15% of 69,511 | route-2, da7c933 |
-| Pins: wide buses north in order, ring west/east | as specified | all 367 pins in table order | route-2, da7c933 |
-| Signal layers | M1 to M7 | no signal pin or wire above M7 | route-2, da7c933 |
-| Full scan with clock gating | 9 chains | 9 chains flushed on the final netlist, 6,418 scan flops | route-2, da7c933 |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on 46 of the 228 windows that the deck drew; LVS passes (metal traced to pins, no device extraction in the kit) | route-2, da7c933 |
-| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | route-2, da7c933 |
-| Power with the workload | reported | 81.3 mW, estimate (macros 76.7 mW) | route-2, da7c933 |
+| Cells | about 50,000 | 51,531 synthesised, 72,635 placed | route-4, f172678 |
+| SLVT share | <= 32% of cells | 22.57% of 72,635 | route-4, f172678 |
+| Pins: wide buses north in order, ring west/east | as specified | all 367 pins in table order | route-4, f172678 |
+| Signal layers | M1 to M7 | no signal pin or wire above M7 | route-4, f172678 |
+| Full scan with clock gating | 9 chains | 9 chains flushed on the final netlist, 6,418 scan flops | route-4, f172678 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC deck of 258 rules passes; LVS passes (metal traced to pins, no device extraction in the kit) | route-4, f172678 |
+| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | route-4, f172678 |
+| Power with the workload | reported | 81.5 mW, estimate (macros 76.7 mW) | route-4, f172678 |
 | Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | bench-3, f1fc681 |
 | Latency | <= 11 cycles | 9 cycles, asserted on 12 isolated descriptors | bench-2, 8060b57 |
-| Bench | every run passes | 10 of 10 runs pass, and on both netlists (gatesim) | bench-3, route-2 |
+| Bench | every run passes | 10 of 10 runs pass, and on both netlists (gatesim) | bench-3, route-4 |
 | Coverage | 90% of lines and branches | 99.7% of lines, 97.8% of branches | bench-3, f1fc681 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (six survivors, each traced in the run record) | bench-3, f1fc681 |
 | ECO to the kit update | passes with the same limits | not started | |
