@@ -108,7 +108,9 @@ its own:
    SIGNOFF OPEN hoolock_pse (not signed off): 26 passed; open: slack, clocks; not applicable: frozen,
                 antenna, rebuilt, levels, faults, record
 
-The project's
+With the pending list and figures of commit 7cee77d, ``--only
+lock,design,bench,slack,clocks,electrical,record`` on the same layout gives
+electrical and record PASS and slack and clocks OPEN. The project's
 own checks passed on the ECO database: scan shift through all nine chains,
 the four-state reset simulation, SLVT 22.57% of 72,635 cells and the
 floorplan check.
