@@ -135,8 +135,10 @@ power, workload at TT                  81.3 mW             81.5 mW
 5. Open
 =======
 
-Setup at SS misses by 0.106 ns at 38 endpoints, all captured by the U-stage
-candidate registers or launched from stage P. The useful skew that brought it
+Setup at SS misses by 0.106 ns at 38 endpoints: 36 U-stage candidate
+registers, one bank write pin and one U-stage update register, launched from
+the stage-P eligibility registers (36), a stage-P path register and a
+last-row register. The useful skew that brought it
 from -0.230 ns also put six scan chain ends in the delayed branch, which
 miss the port-skew bound in func. Both wait for the stitch that keeps chain
 ends out of that branch, which also lets the branch take more delay (run

@@ -18,7 +18,8 @@ checkout (run route-4, commit f172678), rebuilt the block to GDS, ran the ECO
 stage on the routed block, and ran the sign-off command and the project's own
 checks on its database. Every check passes except those listed with their
 figures in `signoff/pending`: setup at SS misses the clock by 0.106 ns at 38
-endpoints from stage P into the U-stage candidate registers, and nine port
+endpoints, 36 of them U-stage candidate registers behind the stage-P
+eligibility registers, and nine port
 registers in func are clocked up to 0.095 ns from the mean against 0.056 ns,
 six of them scan chain ends that fall in the U-stage row clock branch, which
 is delayed by five buffers to gain setup (useful skew). The clock-pin and
