@@ -132,6 +132,17 @@ wire length                            382,053 um          388,416 um
 power, workload at TT                  81.3 mW             81.5 mW
 =====================================  ==================  ==================
 
+The clock report of ``make signoff`` on the ECO database (extracted
+parasitics) gives the SRAM clock pins and hold at every SRAM input:
+
+.. code-block:: text
+
+   Offset at slow: -71.4 to -9.1 ps, mean -32.8 ps
+   Offset at fast: -43.2 to -0.8 ps, mean -17.0 ps
+   Hold at fast on SRAM inputs: 806 of 934 pins timed, 0 failing, worst 9.3 ps at u_core.u_state_unit.g_bank[1].u_bank.u_macro/raddr_in[5]
+   SRAM inputs that end a crossing, without a hold check: 128
+   SRAM inputs with no hold check and no crossing: 0
+
 5. Open
 =======
 
