@@ -754,8 +754,9 @@ Both trees are built from LVT buffers (BUFx4, BUFx8, BUFx12f), and the
 clock wires are estimated on M5, the layer they mostly take. The 21 SRAM clock
 pins are taken off the tree before it is built. Each then gets a BUFx4 of its
 own, tapped from the ungated core_clk tree where the arrival leads the
-registers' mean by 55 ps at SS. The taps are discrete, so the SRAM clocks lead
-by 21 to 59 ps at SS and 11 to 37 ps at FF. The lead gives the SRAM inputs,
+registers' mean by 55 ps at SS. The taps are discrete, so on the routed block
+the SRAM clocks lead by 9 to 71 ps at SS and 1 to 43 ps at FF (run route-4,
+after the tree's repair and the ECO). The lead gives the SRAM inputs,
 which need 50 ps of hold, their margin at FF, and the bank read data the same
 time at SS. A leaf buffer that the tree builder leaves more than 15 um from
 the box around its registers is moved into the middle of them, because its
