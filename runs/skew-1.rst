@@ -102,10 +102,21 @@ ends that the stitch by location had put in the delayed branch missed the
 56 ps bound by up to 39 ps. A chain that ends in the delayed run would miss
 it by more.
 
+A third trial, on the placement redone at ten threads, split each chain's
+ordinary flops in two halves around the delayed run, so that no chain starts
+or ends in the delayed branch, with nine delay buffers and the scan inputs
+behind setup-critical registers buffered (9 links). After the tree's repair
+setup was -60.9 ps and hold -21.9 ps (RSZ-0064 at ``u_word[0][30]``, 161
+hold buffers). Every core_clk chain end was clocked at 393 to 419 ps at SS,
+against a register mean of 404.8 ps, well inside the 56 ps port-skew bound.
+This trial was not routed or committed.
+
 5. Open
 =======
 
-The next trial keeps both ends of each chain outside the delayed branch (a
-run of ordinary flops, the delayed run, then ordinary flops again), with nine
-delay buffers. The setup-only figure at nine buffers (-57.2 ps before hold
-repair) puts the next limit in the stage-P products (``p_product[1][47]``).
+The stitch with both chain ends outside the delayed branch and nine delay
+buffers is the next full run. Its tree stage leaves a hold miss of 21.9 ps
+on the scan inputs at the entry of the delayed run, which the repair after
+global routing cleared in the second trial above. The setup-only figure at
+nine buffers (-57.2 ps before hold repair) puts the next limit in the
+stage-P products (``p_product[1][47]``).
