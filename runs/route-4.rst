@@ -59,9 +59,9 @@ RSZ-0074 in slew repair     the far-sink buffers were inserted     global route 
                             globally, and the router then routed
                             only their two nets
 SIGFPE in insert_buffer     with global-route parasitics the       the far-sink buffers are made by
-                            command legalises the new buffer in    database edits (dbInst_create,
-                            the detailed placer, which had no      connect)
-                            grid in this session
+                            command checks the new buffer's        database edits (dbInst_create,
+                            place with the detailed placer         connect)
+                            (legalCellPos), which crashed there
 EST-0104 in slew repair     the estimator stops on the new nets    the far-sink buffers are added
                             until they are routed                  after the repair
 1,035 threshold-voltage     each swap changed the master name in   swaps between ASAP7 threshold
