@@ -82,6 +82,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(HOOLOCK_FLOW)/scan_stitch.tcl
 export HOOLOCK_SCAN_CHAINS    = core_clk 8 ring_clk 1
 export HOOLOCK_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+# Flops behind these gates form one run in the middle of each chain, because
+# the clock tree delays their branch (HOOLOCK_CLOCK_DELAYS).
+export HOOLOCK_SCAN_BRANCH_GATES = u_core.u_state_unit.u_u_row_gate.u_icg
 export POST_DETAIL_PLACE_TCL  = $(HOOLOCK_FLOW)/global_connect.tcl
 
 export SKIP_REPORT_METRICS    = 1
@@ -101,11 +104,12 @@ export SKIP_CTS_REPAIR_TIMING      = 1
 
 # The U-stage row registers capture the candidate picks and launch only to
 # the bank write pins, which leave them time: after the tree they missed by
-# 222 ps as captures and met by 82 ps as launches (run route-3). Five
-# buffers (about 110 ps at SS) gave the best slack whose hold still repaired
-# (run skew-1).
-export HOOLOCK_CLOCK_DELAYS        = u_core.u_state_unit.u_u_row_gate.u_icg 5
+# 222 ps as captures and met by 82 ps as launches (run route-3). Nine
+# buffers (about 190 ps at SS) gave the best slack once the scan chains
+# entered the branch only once each (run skew-1).
+export HOOLOCK_CLOCK_DELAYS        = u_core.u_state_unit.u_u_row_gate.u_icg 9
 export HOOLOCK_CLOCK_DELAY_CELL    = BUFx4_ASAP7_75t_L
+export HOOLOCK_SCAN_LINK_CELL      = BUFx2_ASAP7_75t_R
 
 # The SRAM clock pins lead the registers by this much at the slow corner,
 # which leaves about half of it at the fast corner for the SRAMs' 50 ps hold.

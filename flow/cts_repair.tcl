@@ -36,6 +36,7 @@ report_tns -digits 1
 # are in the RTL and an unbounded pass takes most of an hour there.
 source $::env(HOOLOCK_ROOT)/flow/scan_sizes.tcl
 repair_timing_helper -setup -max_iterations $::env(HOOLOCK_SETUP_ITERATIONS)
+source $::env(HOOLOCK_ROOT)/flow/scan_links.tcl
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -104,6 +104,22 @@ proc serpentine {flops} {
   return $order
 }
 
+# Flops behind a gate whose branch the clock tree delays form one run of
+# their own in the middle of each chain, so that a chain enters and leaves
+# the delayed branch once.
+proc delayed_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $::env(HOOLOCK_SCAN_BRANCH_GATES) [[$iterm getInst] getName]] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set chains {}
 dict for {clock count} $chain_plan {
   set stripes [split_even [lsort -real -index 1 [dict get $flops $clock]] $count]
@@ -111,7 +127,26 @@ dict for {clock count} $chain_plan {
     if {[llength $stripe] == 0} {
       utl::error FLW 932 "Too few $clock flops for $count chains."
     }
-    lappend chains [list $clock [serpentine $stripe]]
+    set outside {}
+    set inside {}
+    foreach flop $stripe {
+      if {[delayed_branch [lindex $flop 0]]} {
+        lappend inside $flop
+      } else {
+        lappend outside $flop
+      }
+    }
+    # The chain starts and ends outside the delayed branch, which the port
+    # registers' clock skew requires of its head and tail.
+    set half  [expr {[llength $outside] / 2}]
+    set by_x  [lsort -real -index 1 $outside]
+    set order {}
+    foreach part [list [lrange $by_x 0 [expr {$half - 1}]] $inside [lrange $by_x $half end]] {
+      if {[llength $part]} {
+        lappend order {*}[serpentine $part]
+      }
+    }
+    lappend chains [list $clock $order]
   }
 }
 
