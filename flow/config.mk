@@ -85,6 +85,13 @@ export HOOLOCK_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 # Flops behind these gates form one run in the middle of each chain, because
 # the clock tree delays their branch (HOOLOCK_CLOCK_DELAYS).
 export HOOLOCK_SCAN_BRANCH_GATES = u_core.u_state_unit.u_u_row_gate.u_icg
+# The candidate-valid and update registers of stage U capture the longest
+# paths of the delayed branch and launch short ones, so their clock pins get
+# two more delay buffers after the tree (pattern, buffers). The chains keep
+# them in a run of their own, and each link into a later clock gets its own
+# buffer.
+export HOOLOCK_CLOCK_SINK_DELAYS = u_core.u_state_unit.u_candidate_valid* 2 u_core.u_state_unit.u_update* 2
+export HOOLOCK_SCAN_LINK_CELL    = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL  = $(HOOLOCK_FLOW)/global_connect.tcl
 
 export SKIP_REPORT_METRICS    = 1
@@ -109,7 +116,10 @@ export SKIP_CTS_REPAIR_TIMING      = 1
 # entered the branch only once each (run skew-1).
 export HOOLOCK_CLOCK_DELAYS        = u_core.u_state_unit.u_u_row_gate.u_icg 9
 export HOOLOCK_CLOCK_DELAY_CELL    = BUFx4_ASAP7_75t_L
-export HOOLOCK_SCAN_LINK_CELL      = BUFx2_ASAP7_75t_R
+
+# The last-row registers launch into stage P and capture from stage U with
+# time to spare, so their gate moves to the earlier tap of the P-stage gate.
+export HOOLOCK_CLOCK_MOVES         = u_core.u_state_unit.u_last_gate.u_icg u_core.u_state_unit.u_p_gate.u_icg
 
 # The SRAM clock pins lead the registers by this much at the slow corner,
 # which leaves about half of it at the fast corner for the SRAMs' 50 ps hold.

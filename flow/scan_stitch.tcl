@@ -104,10 +104,15 @@ proc serpentine {flops} {
   return $order
 }
 
-# Flops behind a gate whose branch the clock tree delays form one run of
-# their own in the middle of each chain, so that a chain enters and leaves
-# the delayed branch once.
-proc delayed_branch {inst} {
+# Flops behind a gate whose branch the clock tree delays form one run in
+# the middle of each chain, and the flops that get further delay on their
+# own clock pins a run after it. The chain so enters each later clock once.
+proc delay_class {inst} {
+  foreach {pattern buffers} $::env(HOOLOCK_CLOCK_SINK_DELAYS) {
+    if {[string match $pattern [$inst getName]]} {
+      return 2
+    }
+  }
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
     return 0
@@ -127,21 +132,17 @@ dict for {clock count} $chain_plan {
     if {[llength $stripe] == 0} {
       utl::error FLW 932 "Too few $clock flops for $count chains."
     }
-    set outside {}
-    set inside {}
+    set classes [dict create 0 {} 1 {} 2 {}]
     foreach flop $stripe {
-      if {[delayed_branch [lindex $flop 0]]} {
-        lappend inside $flop
-      } else {
-        lappend outside $flop
-      }
+      dict lappend classes [delay_class [lindex $flop 0]] $flop
     }
     # The chain starts and ends outside the delayed branch, which the port
     # registers' clock skew requires of its head and tail.
-    set half  [expr {[llength $outside] / 2}]
-    set by_x  [lsort -real -index 1 $outside]
-    set order {}
-    foreach part [list [lrange $by_x 0 [expr {$half - 1}]] $inside [lrange $by_x $half end]] {
+    set outside [lsort -real -index 1 [dict get $classes 0]]
+    set half    [expr {[llength $outside] / 2}]
+    set order   {}
+    foreach part [list [lrange $outside 0 [expr {$half - 1}]] [dict get $classes 1] \
+                       [dict get $classes 2] [lrange $outside $half end]] {
       if {[llength $part]} {
         lappend order {*}[serpentine $part]
       }
@@ -258,13 +259,40 @@ proc add_scan_out_buffer {port port_net chain_net index} {
 set record [open $::env(RESULTS_DIR)/scan_chains.csv w]
 puts $record "chain,position,instance,clock"
 
-set index 0
+# Where the chain enters a later clock, the scan input gets a buffer of its
+# own. Hold repair then pads that link alone, and not the functional loads
+# of the flop before it (a shared pad cost one path 170 ps of setup).
+proc entry_buffer {net inst name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(HOOLOCK_SCAN_LINK_CELL)]
+  if {$master eq "NULL"} {
+    utl::error FLW 934 "No scan link buffer $::env(HOOLOCK_SCAN_LINK_CELL)."
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set link [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $link
+  return $link
+}
+
+set index   0
+set entries 0
 foreach chain $chains {
   lassign $chain clock members
   set previous [scan_in_net "scan_in\[$index\]"]
   set position 0
+  set class    0
   foreach member $members {
     set inst [lindex $member 0]
+    set member_class [delay_class $inst]
+    if {$position > 0 && $member_class > $class} {
+      set previous [entry_buffer $previous $inst "scan_entry_${index}_$position"]
+      incr entries
+    }
+    set class $member_class
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -279,3 +307,4 @@ foreach chain $chains {
   incr index
 }
 close $record
+puts "Scan links into a later clock with a buffer of their own: $entries"
