@@ -86,8 +86,11 @@ global_route -start_incremental
 # because each resized cell costs detailed routing: a 5% pass in run route-2
 # resized 1,726 cells and took most of an hour to route again.
 repair_design -slew_margin $::env(HOOLOCK_ECO_SLEW_MARGIN) -verbose
+
+# Buffer removal is left out: on one routed block its first move crashed the
+# repair with a segmentation fault (run skew-2).
 repair_timing -setup -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
-  -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -verbose
+  -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # ------------------------------------------------------------------------------
