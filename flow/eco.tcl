@@ -229,8 +229,37 @@ puts "ECO: $added cells added, $resized resized, $swapped swapped in threshold v
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+proc route_detailed {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+}
+
+# The router can stop on a pin of an untouched net that lost its access
+# points beside the new cells (DRT-1231, run route-5). The pins come from the
+# log, their nets lose their wires, and the routing runs once more.
+if {[catch route_detailed message]} {
+  after 2000
+  set log [open $::env(LOG_DIR)/6_eco.log]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: wires of [$net getName] removed for pin $pin"
+  }
+  route_detailed
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
