@@ -90,7 +90,7 @@ export HOOLOCK_SCAN_BRANCH_GATES = u_core.u_state_unit.u_u_row_gate.u_icg
 # two more delay buffers after the tree (pattern, buffers). The chains keep
 # them in a run of their own, and each link into a later clock gets its own
 # buffer.
-export HOOLOCK_CLOCK_SINK_DELAYS =
+export HOOLOCK_CLOCK_SINK_DELAYS = u_core.u_state_unit.u_candidate_valid* 2 u_core.u_state_unit.u_update* 2
 export HOOLOCK_SCAN_LINK_CELL    = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL  = $(HOOLOCK_FLOW)/global_connect.tcl
 
@@ -114,12 +114,12 @@ export SKIP_CTS_REPAIR_TIMING      = 1
 # 222 ps as captures and met by 82 ps as launches (run route-3). Nine
 # buffers (about 190 ps at SS) gave the best slack once the scan chains
 # entered the branch only once each (run skew-1).
-export HOOLOCK_CLOCK_DELAYS        = u_core.u_state_unit.u_u_row_gate.u_icg 5
+export HOOLOCK_CLOCK_DELAYS        = u_core.u_state_unit.u_u_row_gate.u_icg 9
 export HOOLOCK_CLOCK_DELAY_CELL    = BUFx4_ASAP7_75t_L
 
 # The last-row registers launch into stage P and capture from stage U with
 # time to spare, so their gate moves to the earlier tap of the P-stage gate.
-export HOOLOCK_CLOCK_MOVES         =
+export HOOLOCK_CLOCK_MOVES         = u_core.u_state_unit.u_last_gate.u_icg u_core.u_state_unit.u_p_gate.u_icg
 
 # The SRAM clock pins lead the registers by this much at the slow corner,
 # which leaves about half of it at the fast corner for the SRAMs' 50 ps hold.
