@@ -236,29 +236,40 @@ proc route_detailed {} {
 
 # The router can stop on a pin of an untouched net that lost its access
 # points beside the new cells (DRT-1231, run route-5). The pins come from the
-# log, their nets lose their wires, and the routing runs once more.
-if {[catch route_detailed message]} {
+# log, their nets lose their wires, and the routing runs again, at most
+# HOOLOCK_ECO_ROUTE_RETRIES more times (one retry met a second such pin).
+set cleared {}
+for {set attempt 0} {[catch route_detailed message]} {incr attempt} {
+  if {![string match *DRT-1231* $message] || $attempt >= $::env(HOOLOCK_ECO_ROUTE_RETRIES)} {
+    error $message
+  }
   after 2000
   set log [open $::env(LOG_DIR)/6_eco.log]
   set text [read $log]
   close $log
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
-    error $message
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {[lsearch -exact $cleared $pin] < 0} {
+      lappend pins $pin
+    }
   }
-  foreach {line pin} $pins {
+  if {[llength $pins] == 0} {
+    error "ECO: $message without a new pin in the log"
+  }
+  foreach pin $pins {
     set slash [string last / $pin]
     set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       error "ECO: no instance for pin $pin"
     }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend cleared $pin
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     puts "ECO: wires of [$net getName] removed for pin $pin"
   }
-  route_detailed
 }
 
 filler_placement $::env(FILL_CELLS)
