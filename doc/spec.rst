@@ -763,12 +763,30 @@ the box around its registers is moved into the middle of them, because its
 long leaf wire otherwise slows the clock edge at the registers past the
 60 ps limit.
 
-The U-stage row registers (the branch behind the U-stage row clock gate)
-capture the candidate picks at the end of stage P and launch only to the bank
-write pins, which leave them time. Their whole branch is therefore delayed by
-a chain of five BUFx4 buffers behind the gate, about 110 ps at SS (useful
-skew). On one placement the worst setup slack after the tree's repair went
-from -222 ps to -93 ps with it. Hold is repaired after the delay.
+Three edits after the tree give the U-stage loop useful skew. The U-stage
+row registers (the branch behind the U-stage row clock gate) capture the
+candidate picks at the end of stage P and launch mostly to the bank write
+pins, which leave them time. Their whole branch is delayed by a chain of
+nine BUFx4 buffers behind the gate, about 190 ps at SS. Within that branch
+the candidate-valid and update registers, which capture the longest paths
+and launch short ones, get two more BUFx4 on their own clock pins, one chain
+for each leaf net. The last-row registers, which launch into stage P and
+capture from stage U with time to spare, have their gate moved from its own
+tap to the earlier tap of the stage-P gate, about 50 ps sooner. Hold is
+repaired after these edits. The hold pads that this skew needs on short
+paths into the branch also lie on some long ones, which limits the gain
+(run skew-2).
+
+The scan chains follow the same order of clocks. Each chain holds, in turn,
+the western half of its flops outside the delayed branch, the flops of the
+branch (and then any further delayed flops) and the eastern half, so that it
+starts and ends outside the branch and enters each later clock once. The
+port registers at the chain ends so stay near the mean clock arrival. Each
+entry into a later clock has a BUFx2 of its own in front of the scan input,
+so that hold repair pads the scan link alone and not the functional loads of
+the flop before it. After the tree stage's setup repair, every other scan
+input that fails hold behind a register whose output fails setup gets such a
+buffer too.
 
 Hold is repaired with a margin of 15 ps at both corners. During repair
 scan_en is free, with a minimum input delay of 0 at both clocks, so the
@@ -781,14 +799,17 @@ The repair after global routing fixes slew with a margin of 20%, because
 global-route parasitics read the slew of long nets about a tenth low against
 extraction. The ECO stage works on the routed database and is signed off in
 place of it. It repairs slew with a margin of 20%, setup on the worst
-endpoint for at most 100 moves and hold with a margin of 15 ps. It then gives
+endpoint for at most 100 moves without buffer removal, whose first move
+crashed the repair on one block, and hold with a margin of 15 ps. It then gives
 each register that stands more than 55 um from its leaf clock buffer a BUFx4
 of its own beside it, so that the long leaf wire drives one buffer input and
 no clock pin. That buffer delays the register's clock by about 12 ps at FF,
 within the hold margin. Only new and resized cells may move in legalisation.
 A swap between threshold voltages keeps the cell in place with its wires,
 because the flavours share one layout, and only nets whose pins changed or
-moved are routed again.
+moved are routed again. When the router stops on a pin that lost its access
+points beside the new cells (DRT-1231), that pin's net loses its wires as
+well and the routing runs again, up to three times.
 
 The constraints set no slew limit on clock paths, so the Liberty limits and
 the sign-off limit on clock pins apply.

@@ -15,7 +15,8 @@ given. For the placement runs, slack is setup at the slow corner in mode func
 with placement parasitics and ideal clocks, and hold is at the same corner.
 For runs route-1, route-2 and route-4 the figures are the sign-off command's,
 on the extracted layout with propagated clocks, and TNS is the sum of its
-setup misses. For runs route-3 and skew-1 they are the flow's own.
+setup misses. For runs route-3, skew-1, skew-2 and route-5 they are the
+flow's own.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -140,6 +141,30 @@ setup misses. For runs route-3 and skew-1 they are the flow's own.
      - 8,483.8
      - 12
      - route-4.rst
+   * - skew-2
+     - a373529, back end of 7d0109a and 0d76804 with trial delays
+     - detailed routing (0d76804, ECO stopped); tree and global route trials
+     - -0.130 (0d76804, routed, before the ECO)
+     - -2.19
+     - +0.004 (flow)
+     - 0
+     - 1 (router, left after 57 passes)
+     - not read
+     - not read
+     - 12; trials 2
+     - skew-2.rst
+   * - route-5
+     - a373529, back end of 0d76804, ECO of b6a13c4 and d44a6b4
+     - finish; ECO stopped in detailed routing (DRT-1231)
+     - -0.130 (routed, before the ECO, flow)
+     - -2.19
+     - +0.004 (flow)
+     - 0
+     - 1 (router, before the ECO)
+     - not read
+     - not read
+     - 12
+     - route-5.rst
 
 2. Bench runs
 =============

@@ -13,37 +13,47 @@ with 13 SRAM macros.
 
 ![Routed block after the ECO stage, run route-4](runs/hoolock_pse_routed.png)
 
-The block is **not signed off**. `make signoff`, started from a clean
-checkout (run route-4, commit f172678), rebuilt the block to GDS, ran the ECO
-stage on the routed block, and ran the sign-off command and the project's own
-checks on its database. Every check passes except those listed with their
-figures in `signoff/pending`: setup at SS misses the clock by 0.106 ns at 38
-endpoints, 36 of them U-stage candidate registers behind the stage-P
-eligibility registers, and nine port
-registers in func are clocked up to 0.095 ns from the mean against 0.056 ns,
-six of them scan chain ends that fall in the U-stage row clock branch, which
-is delayed by five buffers to gain setup (useful skew). The clock-pin and
-data slew misses of run route-2 are fixed. The placement target of -0.056 ns
-was missed after three rounds of RTL work (best -0.202 ns). The RTL is frozen
-at commit a373529 with a die of 182.736 x 114.210 um (20,870.3 um2), a core
-of 178.416 x 109.890 um (19,606.1 um2) and a starting utilization of 54.10%
-(specification, sections 8.1 and 10).
+The block is **not signed off**. The last complete `make signoff`, started
+from a clean checkout (run route-4, commit f172678), rebuilt the block to
+GDS, ran the ECO stage on the routed block, and ran the sign-off command and
+the project's own checks on its database. Every check passed except those
+listed with their figures in `signoff/pending`: setup at SS missed the clock
+by 0.106 ns at 38 endpoints, 36 of them U-stage candidate registers behind
+the stage-P eligibility registers, and nine port registers in func were
+clocked up to 0.095 ns from the mean against 0.056 ns, six of them scan
+chain ends in the U-stage row clock branch, which is delayed to gain setup
+(useful skew).
+
+The flow on main has changed since: every scan chain now starts and ends
+outside the delayed branch, the branch is delayed by nine buffers with two
+more at the U-stage candidate-valid and update registers, and the ECO stage
+leaves buffer removal out of its setup repair and routes again when the
+router stops on a pin without access. Run route-5 (commit 0d76804 with the
+ECO fixes) reached the routed block at -0.130 ns in the flow's own report,
+and the ECO's setup repair took it to -0.048 ns with global-route
+parasitics, but its detailed routing stopped twice on such pins (DRT-1231),
+so neither its setup nor the port skew of the new stitch has a sign-off
+figure yet. The placement target of -0.056 ns was missed after three rounds
+of RTL work (best -0.202 ns). The RTL is frozen at commit a373529 with a die
+of 182.736 x 114.210 um (20,870.3 um2), a core of 178.416 x 109.890 um
+(19,606.1 um2) and a starting utilization of 54.10% (specification,
+sections 8.1 and 10).
 
 ## Targets and results
 
 Each figure names the run and commit that produced it (see `runs/runs.rst`).
 Routed figures are the sign-off command's on run route-4, RTL of commit
 a373529 with the back end of commit f172678, on the database of the ECO
-stage.
+stage. Run route-5 gave no sign-off figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | routed: WNS -0.106 ns, 38 endpoints, -3.05 ns in all (TT +0.160, FF +0.244), pending | route-4, f172678 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | routed: WNS -0.106 ns, 38 endpoints, -3.05 ns in all (TT +0.160, FF +0.244), pending; the flow of route-5 is not yet signed off (its ECO stopped) | route-4, f172678; route-5, 0d76804 |
 | Placed timing within about 5% | WNS >= -0.056 ns | -0.209 ns (best trial -0.202 ns), pending | place-3, place-4, a373529 |
 | Ring clock | 4.0 ns | routed: setup met (+1.32 ns in the flow's report) | route-4, f172678 |
 | Hold, both modes, SS TT FF | >= 0 | func and shift: +0.0056 ns at FF, +0.013 ns at TT, +0.029 ns at SS | route-4, f172678 |
 | Clock-pin slew at TT | <= 60 ps | 59.6 ps, 0 of 6,428 pins over | route-4, f172678 |
-| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | func: 0.095 ns at 9 of 592 at SS, 5 at TT, within at FF; shift within; pending | route-4, f172678 |
+| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | func: 0.095 ns at 9 of 592 at SS, 5 at TT, within at FF; shift within; pending; the stitch of route-5 keeps chain ends outside the delayed branch, not yet signed off | route-4, f172678; route-5, 0d76804 |
 | Data slew (Liberty limit) | <= 320 ps | 318 ps at FF, 0 pins over | route-4, f172678 |
 | Starting utilization, outline 1.6:1 | 54% | 54.10%, die 182.736 x 114.210 um | place-3, a373529 |
 | Cells | about 50,000 | 51,531 synthesised, 72,635 placed | route-4, f172678 |
