@@ -612,6 +612,19 @@ the pick with k's eligibility inverted. The low 16 bits of every c_ij are those
 of -draw x w_j, so the low half of each sum is the same for every i and its
 carry is formed once per candidate.
 
+Only what is not known in advance is stored between S, P and Q. The positive
+term is the negative one plus w_j x 65536, so S forms both products from
+multiples that share their low 16 bits, and P and Q keep the negative term
+(25 bits) and the positive term's high byte. The sign of -draw x w_j is set
+exactly when neither factor is zero, because draw x w_j is below 2^24, and S
+takes it from those two zero tests instead of the product's top carry. The
+carry-save rows are stored once below bit 16 for all eight sums, without the
+carry row's two low bits, which are zero, and the last sum, which adds only
+positive terms and the minus one, keeps its constant top bits out of its
+registers. No register of these stages then has a constant or duplicated next
+state, which the register matching of the sign-off command's rtl check needs
+(run route-7).
+
 Each operation records the word that it wrote, which path of its row changed
 eligibility, and whether that write was a whole word (feedback, probe, fill)
 or the in-flight count alone (selection, written with the banks' bit mask).
@@ -1125,3 +1138,12 @@ eligibility registers to the U-stage candidate registers (run route-4). The
 pick now spans stages P and Q (section 6), which adds one cycle of latency
 (section 3.10) and widens the weight exception of section 3.6 from two
 operations to three.
+
+A second change followed from the sign-off command's rtl check on run route-6,
+which failed on 204 registers of the new stages. The stage registers were
+unpacked arrays, which the flow's synthesis names as one flat word, and some
+of them held bits that are constant or equal to other registers' bits, which
+synthesis removes or merges and the check cannot match. The registers are now
+packed arrays, and stages S to Q store only the bits described in section 6.
+The bench, coverage and mutants pass on the changed RTL as before (run
+bench-5), and the change removes about 450 registers.

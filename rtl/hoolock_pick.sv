@@ -10,9 +10,10 @@ module hoolock_pick
 ) (
   input  logic [PATHS-1:0]               eligible,
   input  logic [PATHS-1:0]               flip,
-  input  logic [PATHS*TERM_W-1:0]        pos,
+  input  logic [PATHS*8-1:0]             pos_high,
   input  logic [PATHS*TERM_W-1:0]        neg,
-  input  logic [PATHS*2*SUM_W-1:0]       sum,
+  input  logic [PATHS*2*(SUM_W-16)-1:0]  sum_high,
+  input  logic [2*16-1:0]                sum_low,
   output logic [PATHS:0]                 candidate_valid,
   output logic [(PATHS+1)*PATH_BITS-1:0] candidate_path
 );
@@ -21,14 +22,13 @@ module hoolock_pick
   localparam int HIGH = SUM_W - 16;
 
   // Term c_ik of path k in sum i, widened
-  function automatic logic [SUM_W-1:0] term(input logic [PATHS*TERM_W-1:0] pos_terms,
+  function automatic logic [SUM_W-1:0] term(input logic [PATHS*8-1:0]      pos_terms,
                                             input logic [PATHS*TERM_W-1:0] neg_terms,
                                             input int                      k,
                                             input int                      i);
     logic [TERM_W-1:0] value;
     if (k <= i) begin
-      value = pos_terms[k*TERM_W +: TERM_W];
-      return {{(SUM_W-TERM_W){1'b0}}, value};
+      return SUM_W'({pos_terms[k*8 +: 8], neg_terms[k*TERM_W +: 16]});
     end
     value = neg_terms[k*TERM_W +: TERM_W];
     return {{(SUM_W-TERM_W){value[TERM_W-1]}}, value};
@@ -52,16 +52,20 @@ module hoolock_pick
   for (genvar i = 0; i < PATHS; i++) begin : g_level
     logic [SUM_W-1:0] correction;
     logic [SUM_W-1:0] read_sum;
+    logic [SUM_W-1:0] row0;
+    logic [SUM_W-1:0] row1;
 
     always_comb begin
       correction = '0;
       for (int k = 0; k < PATHS; k++) begin
-        correction = correction | ({SUM_W{flip[k]}} & (eligible[k] ? ~term(pos, neg, k, i) : term(pos, neg, k, i)));
+        correction = correction | ({SUM_W{flip[k]}} & (eligible[k] ? ~term(pos_high, neg, k, i) : term(pos_high, neg, k, i)));
       end
     end
 
-    assign level[i]      = sum[2*i*SUM_W +: SUM_W] + sum[(2*i+1)*SUM_W +: SUM_W] + correction + SUM_W'(carry_in);
-    assign read_sum      = sum[2*i*SUM_W +: SUM_W] + sum[(2*i+1)*SUM_W +: SUM_W];
+    assign row0          = {sum_high[2*i*HIGH +: HIGH], sum_low[0 +: 16]};
+    assign row1          = {sum_high[(2*i+1)*HIGH +: HIGH], sum_low[16 +: 16]};
+    assign level[i]      = row0 + row1 + correction + SUM_W'(carry_in);
+    assign read_sum      = row0 + row1;
     assign level_pass[i] = ~level[i][SUM_W-1];
     assign read_pass[i]  = ~read_sum[SUM_W-1];
   end
@@ -86,7 +90,7 @@ module hoolock_pick
     logic [PATHS-1:0] moved_pass;
 
     assign remove  = eligible[k];
-    assign low     = remove ? ~pos[k*TERM_W +: 16] : pos[k*TERM_W +: 16];
+    assign low     = remove ? ~neg[k*TERM_W +: 16] : neg[k*TERM_W +: 16];
     assign low_sum = {1'b0, level[0][15:0]} + {1'b0, low} + 17'(remove);
 
     for (genvar i = 0; i < PATHS; i++) begin : g_path
@@ -94,7 +98,7 @@ module hoolock_pick
       logic [HIGH-1:0]  high;
       logic [HIGH-1:0]  high_sum;
 
-      assign value         = term(pos, neg, k, i);
+      assign value         = term(pos_high, neg, k, i);
       assign high          = remove ? ~value[SUM_W-1:16] : value[SUM_W-1:16];
       assign high_sum      = level[i][SUM_W-1:16] + high + HIGH'(low_sum[16]);
       assign moved_pass[i] = ~high_sum[HIGH-1];

@@ -403,7 +403,7 @@ module hoolock_state_unit
   logic [3:0][TERM_W-1:0] s_neg_multiple;
   logic [TERM_W-1:0]    s_pos  [PATHS];
   logic [TERM_W-1:0]    s_neg  [PATHS];
-  logic [16:0]          s_rest;
+  logic [PATHS-1:0]     s_neg_sign;
   logic [TERM_W-1:0]    s_draw_neg;
 
   // A fill of this row in Q or U makes the row read and every record ahead
@@ -438,22 +438,27 @@ module hoolock_state_unit
     end
   end
 
-  // Multiples of 65536 - draw and of -draw
-  assign s_rest     = 17'h10000 - 17'(s_value);
+  // Multiples of -draw and of 65536 - draw
   assign s_draw_neg = -TERM_W'(s_value);
 
-  assign s_pos_multiple[0] = '0;
-  assign s_pos_multiple[1] = TERM_W'(s_rest);
-  assign s_pos_multiple[2] = TERM_W'(s_rest) << 1;
-  assign s_pos_multiple[3] = TERM_W'(s_rest) + (TERM_W'(s_rest) << 1);
   assign s_neg_multiple[0] = '0;
   assign s_neg_multiple[1] = s_draw_neg;
   assign s_neg_multiple[2] = s_draw_neg << 1;
   assign s_neg_multiple[3] = s_draw_neg + (s_draw_neg << 1);
 
+  // m x (65536 - draw) is m x -draw plus m x 65536. Both products then share
+  // their low 16 bits by construction, and only the high byte of the positive
+  // one is stored; its top bit is zero because (65536 - draw) x w < 2^24.
+  for (genvar m = 0; m < 4; m++) begin : g_s_multiple
+    assign s_pos_multiple[m] = {s_neg_multiple[m][TERM_W-1:16] + (TERM_W-16)'(m), s_neg_multiple[m][15:0]};
+  end
+
+  // draw x w stays below 2^24, so -draw x w is negative exactly when neither
+  // factor is zero, and its sign does not wait for the product's top carry.
   for (genvar i = 0; i < PATHS; i++) begin : g_s_term
-    assign s_pos[i] = multiply(s_pos_multiple, s_word[i][W_WEIGHT_LSB +: 8]);
-    assign s_neg[i] = multiply(s_neg_multiple, s_word[i][W_WEIGHT_LSB +: 8]);
+    assign s_pos[i]      = multiply(s_pos_multiple, s_word[i][W_WEIGHT_LSB +: 8]);
+    assign s_neg[i]      = multiply(s_neg_multiple, s_word[i][W_WEIGHT_LSB +: 8]);
+    assign s_neg_sign[i] = |s_value & |s_word[i][W_WEIGHT_LSB +: 8];
   end
 
   // ==========================================================================
@@ -470,12 +475,12 @@ module hoolock_state_unit
   logic [1:0]           p_fb_kind;
   logic                 p_ahead;
   logic [STATE_W-1:0]   p_word;
-  logic [7:0]           p_inflight [PATHS];
-  logic [7:0]           p_window   [PATHS];
-  logic [CAT_BITS-1:0]  p_cat      [PATHS];
+  logic [PATHS-1:0][7:0] p_inflight;
+  logic [PATHS-1:0][7:0] p_window;
+  logic [PATHS-1:0][CAT_BITS-1:0] p_cat;
   logic [PATHS-1:0]     p_eligible_read;
-  logic [TERM_W-1:0]    p_pos      [PATHS];
-  logic [TERM_W-1:0]    p_neg      [PATHS];
+  logic [PATHS-1:0][7:0]        p_pos_high;
+  logic [PATHS-1:0][TERM_W-1:0] p_neg;
 
   hoolock_clock_gate u_p_gate (
     .clk       (clk),
@@ -521,8 +526,8 @@ module hoolock_state_unit
       p_window[i]   <= s_word[i][W_WINDOW_LSB +: 8];
       p_cat[i]      <= s_word[i][W_CAT_LSB +: CAT_BITS];
       p_eligible_read[i] <= s_word[i][W_INFLIGHT_LSB +: 8] < s_word[i][W_WINDOW_LSB +: 8];
-      p_pos[i]      <= s_pos[i];
-      p_neg[i]      <= s_neg[i];
+      p_pos_high[i] <= s_pos[i][23:16];
+      p_neg[i]      <= {s_neg_sign[i], s_neg[i][TERM_W-2:0]};
     end
   end
 
@@ -554,7 +559,7 @@ module hoolock_state_unit
 
     for (genvar j = 0; j < PATHS; j++) begin : g_operand
       if (j <= i) begin : g_low
-        assign operand[j] = p_eligible[j] ? SUM_W'(p_pos[j][TERM_W-2:0]) : '0;
+        assign operand[j] = p_eligible[j] ? SUM_W'({p_pos_high[j], p_neg[j][15:0]}) : '0;
       end else begin : g_high
         assign operand[j] = p_eligible[j] ? {{(SUM_W-TERM_W){p_neg[j][TERM_W-1]}}, p_neg[j]} : '0;
       end
@@ -578,12 +583,16 @@ module hoolock_state_unit
   logic [1:0]           q_fb_kind;
   logic                 q_ahead;
   logic [PATHS-1:0]     q_eligible;
-  logic [7:0]           q_inflight [PATHS];
-  logic [7:0]           q_window   [PATHS];
-  logic [CAT_BITS-1:0]  q_cat      [PATHS];
-  logic [TERM_W-1:0]    q_pos      [PATHS];
-  logic [TERM_W-1:0]    q_neg      [PATHS];
-  logic [1:0][SUM_W-1:0] q_sum     [PATHS];
+  logic [PATHS-1:0][7:0] q_inflight;
+  logic [PATHS-1:0][7:0] q_window;
+  logic [PATHS-1:0][CAT_BITS-1:0] q_cat;
+  logic [PATHS-1:0][7:0]        q_pos_high;
+  logic [PATHS-1:0][TERM_W-1:0] q_neg;
+  logic [PATHS-2:0][1:0][SUM_W-17:0] q_sum_high;
+  logic [SUM_W-19:0]    q_sum_last_row0;
+  logic [SUM_W-18:0]    q_sum_last_row1;
+  logic [15:0]          q_sum_low_row0;
+  logic [15:2]          q_sum_low_row1;
 
   hoolock_clock_gate u_q_gate (
     .clk       (clk),
@@ -627,11 +636,29 @@ module hoolock_state_unit
       q_inflight[i] <= p_inflight_merged[i];
       q_window[i]   <= p_window_merged[i];
       q_cat[i]      <= p_cat[i];
-      q_pos[i]      <= p_pos[i];
+      q_pos_high[i] <= p_pos_high[i];
       q_neg[i]      <= p_neg[i];
-      q_sum[i]      <= p_sum[i];
     end
+    for (int i = 0; i < PATHS - 1; i++) begin
+      q_sum_high[i] <= {p_sum[i][1][SUM_W-1:16], p_sum[i][0][SUM_W-1:16]};
+    end
+    q_sum_last_row0 <= p_sum[PATHS-1][0][SUM_W-3:16];
+    q_sum_last_row1 <= p_sum[PATHS-1][1][SUM_W-2:16];
+
+    // Every term has the low 16 bits of -draw x w, so both carry-save rows
+    // agree below bit 16 in all eight sums and are stored once.
+    q_sum_low_row0 <= p_sum[0][0][15:0];
+    q_sum_low_row1 <= p_sum[0][1][15:2];
   end
+
+  // Constant bits are not stored: the carry row's two low bits, and the top
+  // of the last sum, which adds only positive terms (below 2^24) and the -1,
+  // so that its rows read 11 and 0 there.
+  logic [PATHS-1:0][1:0][SUM_W-17:0] q_sum_word_high;
+  logic [1:0][15:0]                  q_sum_word_low;
+
+  assign q_sum_word_high = {1'b0, q_sum_last_row1, 2'b11, q_sum_last_row0, q_sum_high};
+  assign q_sum_word_low  = {q_sum_low_row1, 2'b00, q_sum_low_row0};
 
   logic                           q_match;
   logic [PATHS-1:0]               q_flip;
@@ -661,23 +688,13 @@ module hoolock_state_unit
   assign q_update      = update(q_word_merged, q_type == OP_PROBE, q_fb_kind, q_count, q_value,
                                 cfg_max_weight, cfg_max_window);
 
-  logic [PATHS*TERM_W-1:0]     pick_pos;
-  logic [PATHS*TERM_W-1:0]     pick_neg;
-  logic [PATHS*2*SUM_W-1:0]    pick_sum;
-
-  for (genvar i = 0; i < PATHS; i++) begin : g_q_pack
-    assign pick_pos[i*TERM_W +: TERM_W]         = q_pos[i];
-    assign pick_neg[i*TERM_W +: TERM_W]         = q_neg[i];
-    assign pick_sum[2*i*SUM_W +: SUM_W]         = q_sum[i][0];
-    assign pick_sum[(2*i+1)*SUM_W +: SUM_W]     = q_sum[i][1];
-  end
-
   hoolock_pick u_pick (
     .eligible        (q_eligible),
     .flip            (q_flip),
-    .pos             (pick_pos),
-    .neg             (pick_neg),
-    .sum             (pick_sum),
+    .pos_high        (q_pos_high),
+    .neg             (q_neg),
+    .sum_high        (q_sum_word_high),
+    .sum_low         (q_sum_word_low),
     .candidate_valid (candidate_valid),
     .candidate_path  (candidate_path)
   );
@@ -696,10 +713,10 @@ module hoolock_state_unit
   logic [1:0]           u_fb_kind;
   logic                 u_ahead;
   logic [PATHS:0]       u_candidate_valid;
-  logic [PATH_BITS-1:0] u_candidate_path [PATHS+1];
-  logic [7:0]           u_inflight_next  [PATHS];
-  logic [7:0]           u_window         [PATHS];
-  logic [CAT_BITS-1:0]  u_cat            [PATHS];
+  logic [PATHS:0][PATH_BITS-1:0] u_candidate_path;
+  logic [PATHS-1:0][7:0] u_inflight_next;
+  logic [PATHS-1:0][7:0] u_window;
+  logic [PATHS-1:0][CAT_BITS-1:0] u_cat;
   logic [PATHS-1:0]     u_becomes_full;
   update_t              u_update;
 
