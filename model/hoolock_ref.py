@@ -1297,8 +1297,156 @@ def case_tie():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Change two ahead in the last sum
+# -----------------------------------------------------------------------------
+
+SUM_BITS = 28
+
+
+def sum_pick(weights, eligible, draw, offset=0):
+    """The pick from the sign of D_i - 1 in SUM_BITS bits, with offset added
+    to the last sum only."""
+    total = sum(weights[j] for j in eligible)
+    prefix = 0
+    for i in range(PATHS):
+        if i in eligible:
+            prefix += weights[i]
+        level = 65536 * prefix - draw * total - 1
+        if i == PATHS - 1:
+            level += offset
+        if not (level & mask(SUM_BITS)) >> (SUM_BITS - 1):
+            return i
+    return None
+
+
+def correction_offset(term, removed, bit, value):
+    """How much a correction bit stuck at value moves the last sum. A removed
+    path is subtracted as its complement plus one."""
+    word = ~term & mask(SUM_BITS) if removed else term
+    return (value - (word >> bit & 1)) << bit
+
+
+def sum_faults(case, key, path, removed, draw, faults):
+    """Checks that every stuck correction bit of the change to path two ahead
+    changes the pick that the next selection on key makes with draw."""
+    words = case.model.words[case.row_of(key)]
+    weights = [word.weight for word in words]
+    eligible = eligible_paths(words)
+    term = (65536 - draw) * weights[path]
+    expected = pick_weights(weights, eligible, draw)
+    if sum_pick(weights, eligible, draw) != expected:
+        raise SystemExit("case %s: the sums disagree with the pick rule at draw %04x" % (case.name, draw))
+    for bit, value in faults:
+        offset = correction_offset(term, removed, bit, value)
+        if offset == 0 or sum_pick(weights, eligible, draw, offset) == expected:
+            raise SystemExit("case %s: bit %d of path %d's correction stuck at %d leaves draw %04x's pick unchanged"
+                             % (case.name, bit, path, value, draw))
+
+
+def full_row(case, set_index, group):
+    key = case.fresh(set_index)
+    case.desc(key, group=group)
+    for path in range(PATHS):
+        load_path(case, key, path, 1)
+    return key, case.row_of(key)
+
+
+def covering_draws(weight, start):
+    """Two draws from start on whose terms both set bit 23 and together set
+    every bit below 24."""
+    terms = [(65536 - draw) * weight for draw in range(65536)]
+    top = [draw for draw in range(1, 65536) if terms[draw] >> 23 & 1]
+    for first in (draw for draw in top if draw >= start):
+        found = [draw for draw in top if terms[first] | terms[draw] == mask(24)]
+        if found:
+            return first, found[len(found) // 2]
+    raise SystemExit("case correction: no draws cover the terms of weight %d" % weight)
+
+
+def case_correction():
+    case = Case("correction")
+    case.config(REG_PROBE_GAP, 0)
+    case.config(REG_DEF_WINDOW, 1)
+    case.config(REG_MAX_WINDOW, 1)
+    case.config(REG_DEF_WEIGHT, 255)
+    case.config(REG_MAX_WEIGHT, 255)
+    program_catalog(case, [22, 23])
+    filler = Filler(case, 31, 23)
+
+    # only free path filled two ahead, none left
+    # Weight 255 with a draw below 32640 sets bit 23 of the removed term, and
+    # the two draws of each path set every bit below 24 between them. The
+    # third has another path filled one ahead, so that U takes that path's
+    # candidate, which takes its low half from sum 0 and shows bits 16 up.
+    key, row = full_row(case, 1, 22)
+    check = key_check_of(key)
+    for path in range(PATHS):
+        first, second = covering_draws(255, 1 + path * 0x0FF1)
+        other = (path + 3) % PATHS
+        for draw, one_ahead in ((first, None), (second, None), ((first + second) // 2, other)):
+            case.fb(FB_ACK, row << 3 | path, check, 1)
+            if one_ahead is not None:
+                case.fb(FB_ACK, row << 3 | one_ahead, check, 1)
+            with case.back_to_back():
+                case.aim(key, want=path)
+                if one_ahead is None:
+                    filler.emit(1)
+                    low = 0
+                else:
+                    case.aim(key, want=one_ahead)
+                    low = 16
+                term = (65536 - draw) * 255
+                sum_faults(case, key, path, True, draw, [(bit, 1) for bit in range(low, 24) if term >> bit & 1])
+                case.desc(key, draw=draw)
+
+    # path k filled two ahead, path 7 left
+    # A draw of 0xFFFF leaves D_7 - 1 at zero, so a correction bit lost from
+    # the removed term takes path 7's pass away. Odd paths have weight 1.
+    case.config(REG_DEF_WEIGHT, 2)
+    case.config(REG_MAX_WEIGHT, 2)
+    key, row = full_row(case, 2, 22)
+    check = key_check_of(key)
+    for path in range(1, PATHS, 2):
+        case.fb(FB_LOSS, row << 3 | path, check, 0)
+    case.separate()
+    for path in range(PATHS - 1):
+        case.fb(FB_ACK, row << 3 | path, check, 1)
+        case.fb(FB_LOSS, row << 3 | 7, check, 1)
+        with case.back_to_back():
+            case.aim(key, want=path)
+            filler.emit(1)
+            term = (65536 - 0xFFFF) * case.model.words[row][path].weight
+            sum_faults(case, key, path, True, 0xFFFF,
+                       [(bit, 0) for bit in range(SUM_BITS) if not term >> bit & 1])
+            case.desc(key, draw=0xFFFF)
+
+    # path 7 freed two ahead, its term exactly 2^b
+    # Bits 0 to 6 come from weight 1, bits 7 to 23 from weight 128.
+    for bit in range(7):
+        with case.back_to_back():
+            case.fb(FB_LOSS, row << 3 | 7, check, 1)
+            filler.emit(1)
+            draw = 65536 - (1 << bit)
+            sum_faults(case, key, 7, False, draw, [(bit, 0), (SUM_BITS - 1, 1)])
+            case.desc(key, draw=draw)
+    case.config(REG_DEF_WEIGHT, 128)
+    case.config(REG_MAX_WEIGHT, 128)
+    key, row = full_row(case, 3, 23)
+    check = key_check_of(key)
+    for bit in range(7, 24):
+        with case.back_to_back():
+            case.fb(FB_ACK, row << 3 | 7, check, 1)
+            filler.emit(1)
+            draw = 65536 - (1 << (bit - 7))
+            sum_faults(case, key, 7, False, draw, [(bit, 0), (SUM_BITS - 1, 1)])
+            case.desc(key, draw=draw)
+    case.snapshot()
+    return case
+
+
 CASES = [case_basic, case_feedback, case_bypass, case_evict, case_pick, case_probe, case_ahead, case_refill,
-         case_evicted, case_rmw, case_tie]
+         case_evicted, case_rmw, case_tie, case_correction]
 
 
 # -----------------------------------------------------------------------------
