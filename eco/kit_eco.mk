@@ -23,6 +23,7 @@ export HOOLOCK_KIT_BAN_DRIVE_BELOW = 1
 export HOOLOCK_KIT_BAN_CLASSES     = AOI333 OAI333
 export HOOLOCK_KIT_CAP_RAISE       = M1 1.10 M2 1.10 M3 1.10 M4 1.10 M5 1.06 M6 1.06 M7 1.06
 export HOOLOCK_KIT_WIRE_CAP_RAISE  = 1.10
+export HOOLOCK_KIT_CLOCK_SLEW      = 57
 
 # The installed files are those that the flow reads, asked of ORFS itself.
 KIT_QUERY = $(ORFS) print-$(1) | sed -n 's/^$(1): //p'
@@ -71,7 +72,7 @@ KIT_ECO_ORFS = $(ORFS) FLOW_VARIANT=$(KIT_ECO_VARIANT) NUM_CORES=$(KIT_ECO_THREA
 # config.mk and the stamp of the stage before it. The frozen database counts
 # by its content.
 KIT_STAGE_FILES_kit-start  = eco/kit_start.tcl flow/scan_enable.tcl
-KIT_STAGE_FILES_kit-repair = eco/kit_eco.tcl eco/replace_banned.tcl flow/scan_enable.tcl flow/scan_sizes.tcl \
+KIT_STAGE_FILES_kit-repair = eco/kit_eco.tcl eco/kit_eco.mk eco/replace_banned.tcl flow/scan_enable.tcl flow/scan_sizes.tcl \
                              flow/route_layers.tcl
 KIT_STAGE_FILES_kit-route  = eco/kit_route.tcl flow/route_layers.tcl
 KIT_STAGE_FILES_kit-final  = flow/final_corners.tcl
@@ -82,11 +83,11 @@ KIT_STAGE_SECTIONS_kit-route  = Routing ECO
 KIT_STAGE_SECTIONS_kit-final  = Finish
 
 KIT_STAGE_BEFORE_kit-start  = kit
-KIT_STAGE_BEFORE_kit-repair = kit
+KIT_STAGE_BEFORE_kit-repair = kit-start
 KIT_STAGE_BEFORE_kit-route  = kit-repair
 KIT_STAGE_BEFORE_kit-final  = kit-route
 
-KIT_STAGE_LATER_kit-start  =
+KIT_STAGE_LATER_kit-start  = kit-repair kit-route kit-final
 KIT_STAGE_LATER_kit-repair = kit-route kit-final
 KIT_STAGE_LATER_kit-route  = kit-final
 KIT_STAGE_LATER_kit-final  =
@@ -129,12 +130,13 @@ $(eval $(call kit_stage,kit-final))
 # The frozen block is brought up to date first, unless another one is named.
 KIT_ECO_FROZEN_STAGE = $(if $(filter $(ECO_RESULTS),$(KIT_ECO_FROM)),stage-eco)
 
-stage-kit-start stage-kit-repair: kit-update $(KIT_ECO_FROZEN_STAGE)
+stage-kit-start: kit-update $(KIT_ECO_FROZEN_STAGE)
+stage-kit-repair: stage-kit-start
 stage-kit-route: stage-kit-repair
 stage-kit-final: stage-kit-route
 
 .PHONY: kit-eco kit-eco-start kit-eco-repair
-kit-eco: stage-kit-start stage-kit-final
+kit-eco: stage-kit-final
 kit-eco-start: stage-kit-start
 kit-eco-repair: stage-kit-repair
 
