@@ -151,8 +151,9 @@ export POST_FINAL_REPORT_TCL       = $(HOOLOCK_FLOW)/final_corners.tcl
 export HOOLOCK_ECO_CLOCK_SINK_REACH = 55
 export HOOLOCK_ECO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
 export HOOLOCK_ECO_SLEW_MARGIN      = 20
-# The routed block of run route-6 read -11.2 ps extracted and -1.9 ps with
-# global-route parasitics, on which the repair works.
+# The repair works on extracted parasitics with placement estimates for the
+# nets that it changes, which read optimistic: in the kit-update ECO trial on
+# run route-6's block, one pass read +11.9 ps and the routed result -7.3 ps.
 export HOOLOCK_ECO_SETUP_MARGIN     = 12
 export HOOLOCK_ECO_TNS_PERCENT      = 0
 export HOOLOCK_ECO_SETUP_ITERATIONS = 100

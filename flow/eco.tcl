@@ -14,9 +14,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(HOOLOCK_ROOT)/flow/scan_sizes.tcl
 
 # ASAP7 has one set of extraction rules, so every corner reads the same file.
+# The repair works on the extracted block. The nets of every cell that it
+# changes get placement estimates, set as the source directly, because
+# estimate_parasitics would replace the extracted parasitics of every net.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(HOOLOCK_ECO_FROM)/6_final.spef
 }
+est::set_parasitics_src placement
 source $::env(HOOLOCK_ROOT)/flow/scan_enable.tcl
 
 puts "Before the ECO"
@@ -56,44 +60,13 @@ foreach inst [$block getInsts] {
   dict set old_footprints [$inst getName] [footprint $inst]
 }
 
-# ------------------------------------------------------------------------------
-# Global routes
-# ------------------------------------------------------------------------------
-
-# The routed database keeps no global routes, which the repair needs for the
-# nets that it changes, so the block is routed globally once more. The
-# detailed wires stay as they are. Netlist changes come after this: with two
-# buffers inserted first, the router routed only their two nets, and the
-# repair stopped on the rest (RSZ-0074, run route-4).
+# No global routing runs here. The routed database keeps no global routes, and
+# in an incremental session the router drops the wires of every net that a
+# trial move of the repair touched, changed or not (1,814 nets for 268 changed
+# in the kit-update ECO of run route-6). Global-route parasitics also missed a
+# slew of 326 ps that extraction finds (run route-7). The routing below routes
+# the changed nets alone.
 remove_fillers
-source $::env(HOOLOCK_ROOT)/flow/route_layers.tcl
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-
-puts "With global-route parasitics"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-global_route -start_incremental
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
-# Setup repair works on the worst endpoint only and with a bounded effort,
-# because each resized cell costs detailed routing: a 5% pass in run route-2
-# resized 1,726 cells and took most of an hour to route again.
-repair_design -slew_margin $::env(HOOLOCK_ECO_SLEW_MARGIN) -verbose
-
-# Buffer removal is left out: on one routed block its first move crashed the
-# repair with a segmentation fault (run skew-2). Global-route parasitics read
-# setup about 9 ps better than extraction (run route-6), so the repair keeps
-# a margin.
-repair_timing -setup -setup_margin $::env(HOOLOCK_ECO_SETUP_MARGIN) -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
-  -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # ------------------------------------------------------------------------------
 # Far clock sinks
@@ -104,9 +77,10 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # registers and saw 128 ps of clock slew at typical. Registers farther than
 # the reach from their leaf buffer get a clock buffer of their own beside
 # them, so that the long wire drives one buffer input instead of a clock pin.
-# This comes after the repair, because the estimator stops on the new nets
-# until they are routed (EST-0104). The buffer delays those registers' clock
-# by about 12 ps at FF, within the 15 ps hold margin of the repairs.
+# This comes ahead of the repair, which estimates the new nets from the
+# placement: the buffer delays those registers' clock by about 12 ps at FF,
+# which broke hold at a port register by 0.6 ps when it came after the
+# repair (run route-7).
 set dbu         [$block getDbUnitsPerMicron]
 set sink_reach  [expr {$::env(HOOLOCK_ECO_CLOCK_SINK_REACH) * $dbu}]
 set sink_master [[ord::get_db] findMaster $::env(HOOLOCK_ECO_CLOCK_BUFFER)]
@@ -180,6 +154,39 @@ foreach net $clock_nets {
 puts "Far clock sinks: $sink_count buffers added"
 
 # ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Setup repair works on the worst endpoint only and with a bounded effort,
+# because each resized cell costs detailed routing: a 5% pass in run route-2
+# resized 1,726 cells and took most of an hour to route again.
+repair_design -slew_margin $::env(HOOLOCK_ECO_SLEW_MARGIN) -verbose
+
+# Buffer removal is left out: on one routed block its first move crashed the
+# repair with a segmentation fault (run skew-2). Pin swaps are left out too,
+# since each swap reroutes a critical net. The placement estimates of the
+# changed nets read optimistic, so the repair keeps a margin, and after the
+# first pass the extracted parasitics are read again, so that only new nets
+# stay estimated, for a second pass.
+repair_timing -setup -setup_margin $::env(HOOLOCK_ECO_SETUP_MARGIN) -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
+  -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -skip_buffer_removal -skip_pin_swap -verbose
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(HOOLOCK_ECO_FROM)/6_final.spef
+}
+est::set_parasitics_src placement
+puts "After the first pass, extracted again"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+repair_timing -setup -setup_margin $::env(HOOLOCK_ECO_SETUP_MARGIN) -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
+  -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -skip_buffer_removal -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+puts "After the repair, extracted with estimates for the changed nets"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ------------------------------------------------------------------------------
 # Legalisation
 # ------------------------------------------------------------------------------
 
@@ -229,7 +236,9 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $added cells added, $resized resized, $swapped swapped in threshold voltage, $touched nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+source $::env(HOOLOCK_ROOT)/flow/route_layers.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 proc route_detailed {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
