@@ -1005,21 +1005,28 @@ shift mode's hold from scan_en to the SE pins is repaired with the rest.
 The repair after global routing fixes slew with a margin of 20%, because
 global-route parasitics read the slew of long nets about a tenth low against
 extraction. The ECO stage works on the routed database and is signed off in
-place of it. It repairs slew with a margin of 20%, setup on the worst
-endpoint for at most 100 moves with a margin of 12 ps and without buffer
-removal, whose first move crashed the repair on one block, and hold with a
-margin of 15 ps. The setup margin covers the difference between the
-global-route parasitics on which the repair works and extraction, which was
-9.3 ps on the routed block of run route-6 (-1.9 against -11.2 ps). It then gives
-each register that stands more than 55 um from its leaf clock buffer a BUFx4
-of its own beside it, so that the long leaf wire drives one buffer input and
-no clock pin. That buffer delays the register's clock by about 12 ps at FF,
-within the hold margin. Only new and resized cells may move in legalisation.
-A swap between threshold voltages keeps the cell in place with its wires,
+place of it. It reads the finish stage's extraction and runs no global
+routing: the nets that it changes are estimated from the placement, and
+every other net keeps its extracted parasitics. Global-route parasitics had
+missed a data slew of 326 ps that extraction finds, and an incremental
+global routing drops the wires of every net that a trial move touched
+(run route-7, and the kit-update ECO trial on run route-6). The stage first
+gives each register that stands more than 55 um from its leaf clock buffer
+a BUFx4 of its own beside it, so that the long leaf wire drives one buffer
+input and no clock pin, and then repairs with that buffer in place, because
+it delays the register's clock by about 12 ps at FF. The repair fixes slew
+with a margin of 20%, setup on the worst endpoint for at most 100 moves
+with a margin of 12 ps, without buffer removal, whose first move crashed the
+repair on one block, and without pin swaps, each of which reroutes a
+critical net. The extraction is then read again, so that only new nets
+stay estimated, a second setup pass follows, and hold is repaired with a
+margin of 15 ps. Only new and resized cells may move in legalisation. A
+swap between threshold voltages keeps the cell in place with its wires,
 because the flavours share one layout, and only nets whose pins changed or
-moved are routed again. When the router stops on a pin that lost its access
-points beside the new cells (DRT-1231), that pin's net loses its wires as
-well and the routing runs again, up to three times. After such a retry the
+moved lose their wires and are routed, globally and then in detail. When
+the router stops on a pin that lost its access points beside the new cells
+(DRT-1231), that pin's net loses its wires as well and the routing runs
+again, up to three times. After such a retry the
 router stopped with 482 violations of its own rules, mostly spacing between
 the rails and nets that the ECO had not touched. Removing the wires of the
 286 nets in its report and routing them again gave the same 482, so that
@@ -1079,14 +1086,16 @@ redone when the content of its inputs changes.
    Liberty at SS, TT and FF and the updated layer RC, extracts it with the
    updated rules and reports its timing. Extraction drops the router's
    patches from the database, so this stage writes none.
-2. kit-repair reads the database again and routes it globally for the
-   repair's estimates, as the ECO stage of section 9.4 does. A banned
+2. kit-repair reads the database with kit-start's extraction, sizes up a
+   leaf clock buffer whose slowest register clock pin reads above 57 ps at
+   TT, and repairs as the ECO stage of section 9.4 does, on the extracted
+   parasitics with placement estimates for the changed nets. A banned
    instance becomes its own layout in LVT or RVT where the update allows
    it, and an AOI333 or OAI333 becomes the AO333 or OA333 cell of its
-   threshold voltage and an inverter. Slew, setup and hold are then
-   repaired with the settings of section 9.4, by sizing, threshold-voltage
-   swaps and buffers. Only new and resized cells are legalised, and nets
-   whose pins changed or moved lose their wires.
+   threshold voltage and an inverter. Slew, setup and hold are repaired
+   with the settings of section 9.4, by sizing, threshold-voltage swaps
+   and buffers. Only new and resized cells are legalised, and nets whose
+   pins changed or moved lose their wires.
 3. kit-route routes those nets. Every other net keeps its wires, but the
    detailed router reads the whole block and needs about as much memory as
    a full route (25 GB).
