@@ -785,6 +785,8 @@ Standard cells at the freeze       6,190.7 + 467.9 um2 after the swap
 Starting utilization, freeze       54.10%
 Standard cells, pick over P and Q  6,180.3 um2 after the swap (run place-5)
 Starting utilization, P and Q      51.54% (run place-5)
+Standard cells, stored pick bits   6,185.1 um2 after the swap (run route-7)
+Starting utilization, stored bits  51.56% (run route-7)
 =================================  ===============================
 
 8.2 Macros
@@ -1155,4 +1157,6 @@ of them held bits that are constant or equal to other registers' bits, which
 synthesis removes or merges and the check cannot match. The registers are now
 packed arrays, and stages S to Q store only the bits described in section 6.
 The bench, coverage and mutants pass on the changed RTL as before (run
-bench-5), and the change removes about 450 registers.
+route-7). About 450 registers of the RTL are gone, which synthesis had
+removed or merged anyway, so the netlist's area is unchanged (51.56% starting
+utilization, section 8.1).

@@ -16,7 +16,8 @@ with placement parasitics and ideal clocks, and hold is at the same corner.
 For runs route-1, route-2 and route-4 the figures are the sign-off command's,
 on the extracted layout with propagated clocks, and TNS is the sum of its
 setup misses. For runs route-3, skew-1, skew-2 and route-5 they are the
-flow's own. Run route-6's figures are the sign-off command's.
+flow's own. The figures of runs route-6 and route-7 are the sign-off
+command's.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -190,6 +191,18 @@ flow's own. Run route-6's figures are the sign-off command's.
      - 6,895.8
      - 8; ECO 7
      - route-6.rst
+   * - route-7
+     - 0be8cf7 RTL and back end to finish, ECO of 93ac57a
+     - GDS, ECO, sign-off and project checks (clean checkouts)
+     - +0.0120
+     - 0
+     - -0.0038 (FF, both modes, 3 endpoints)
+     - 0
+     - 0 (sign-off deck); router 352 in the ECO
+     - 53,384
+     - 6,988.1
+     - 8; ECO 7
+     - route-7.rst
 
 2. Bench runs
 =============
@@ -205,5 +218,7 @@ bench-2  8060b57  10 of 10 runs pass,    bench-2.rst
 bench-3  f1fc681  10 of 10 runs pass,    bench-3.rst
                   mutants 26/30, 18/20
 bench-4  14579da  10 of 10 runs pass,    bench-4.rst
+                  mutants 29/30, 18/20
+route-7  9ce94a6  10 of 10 runs pass,    route-7.rst, section 4
                   mutants 29/30, 18/20
 =======  =======  =====================  ================================
