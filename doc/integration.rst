@@ -15,11 +15,12 @@ macros inside, two unrelated clocks and full scan. Its behaviour at the ports
 is given in *Hoolock-PSE path selector: specification*, section 2, and
 *Hoolock-PSE path selector: interface*.
 
-Run route-6 (commit ad16a91) is the routed block of the current RTL, with the
-pick over stages P and Q. Its figures and hand-off views are given below, and
-every figure names the run it comes from. The block is not signed off, because
-the sign-off command's rtl check fails on the matching of registers between
-the RTL and the final netlist, as listed in ``signoff/pending`` (section 10).
+Run route-7 is the routed block of the current RTL, with the pick over
+stages P and Q. Its stages up to finish were built at commit 0be8cf7 with
+eight threads, and its ECO stage at commit 93ac57a with seven. Its figures
+and hand-off views are given below, and every figure names the run it comes
+from. The block is not signed off, because hold at FF misses by 3.8 ps at
+two ring input registers, as listed in ``signoff/pending`` (section 10).
 
 2. Hand-off views
 =================
@@ -52,7 +53,7 @@ views are typical only, so every arc through a macro is an estimate.
 The kit gives one set of extraction rules and no RC corners, so one SPEF
 serves SS, TT and FF and the Liberty views carry the corner. The sign-off
 command also extracts once and writes the same parasitics for each corner.
-On run route-6 the flow's SPEF equalled the sign-off command's, line for
+On run route-7 the flow's SPEF equalled the sign-off command's, line for
 line apart from the date.
 
 The SDC files are the mode constraints of the repository, read on the
@@ -63,7 +64,7 @@ the register nearest that mean with ``-reference_pin``.
 The target then checks the Liberty views against the netlist, the abstract
 and each other, and fails on a missing pin or arc, a value out of range, or
 a clock-to-output or insertion delay that does not fall from SS to TT to FF.
-The views of run route-6 passed every check.
+The views of run route-7 passed every check.
 
 The variables below select the block.
 
@@ -94,7 +95,7 @@ Supply layers  M8 and M9, with the block's supply pins on M9
 =============  =============================================
 
 The 367 signal pins are placed by edge as given below, in the order of
-*Hoolock-PSE path selector: pin order*. Run route-6 found every pin on its
+*Hoolock-PSE path selector: pin order*. Run route-7 found every pin on its
 edge and in that order.
 
 =======  ====================================================  =====  ======
@@ -124,14 +125,14 @@ The block is held to 2% static drop on each rail of its own, from its M9
 straps to the cells, at the power of the sustained workload. It is measured
 with the supply applied along every M9 strap. The chip's drop down to those
 straps adds to it, so the chip's budget at the straps is its total less the
-block's share. The table gives the figures of run route-6.
+block's share. The table gives the figures of run route-7.
 
 =====================  =====================  ==========================
 Figure                 Value                  Note
 =====================  =====================  ==========================
 Drop, VDD              1.30%                  limit 2%
 Drop, VSS              1.60%                  limit 2%
-Power, workload at TT  81.3 mW                estimate, macros 76.7 mW
+Power, workload at TT  81.2 mW                estimate, macros 76.7 mW
 =====================  =====================  ==========================
 
 The power is an estimate, because the macro views are typical only and the
@@ -154,7 +155,7 @@ ring_clk  west    4.0 ns (250 MHz)     10 ns       120 ps       8 ps
 ========  ======  ===================  ==========  ===========  ===========
 
 The insertion delay from the clock pin is given below at each corner, from
-run route-6 (commit ad16a91). The mean is taken over the register clock pins.
+run route-7 (commit 93ac57a). The mean is taken over the register clock pins.
 The mean of the views leaves out the port driver, and that of the sign-off
 command counts the BUFx2 of the block's sign-off. The range is that of the
 Liberty views' clock-tree arcs, which also cover the SRAM clock pins.
@@ -162,17 +163,35 @@ Liberty views' clock-tree arcs, which also cover the SRAM clock pins.
 ========  ======  =============  ================  ==================
 Clock     Corner  Mean, views    Mean, sign-off    Range (views)
 ========  ======  =============  ================  ==================
-core_clk  SS      312 ps         368 ps            204 to 397 ps
-core_clk  TT      231 ps         263 ps            154 to 288 ps
-core_clk  FF      185 ps         204 ps            125 to 226 ps
-ring_clk  SS      217 ps         260 ps            195 to 350 ps
-ring_clk  TT      164 ps         189 ps            148 to 266 ps
-ring_clk  FF      134 ps         150 ps            121 to 220 ps
+core_clk  SS      301 ps         356 ps            177 to 398 ps
+core_clk  TT      223 ps         254 ps            136 to 288 ps
+core_clk  FF      178 ps         197 ps            111 to 227 ps
+ring_clk  SS      234 ps         243 ps            216 to 373 ps
+ring_clk  TT      176 ps         182 ps            162 to 288 ps
+ring_clk  FF      144 ps         148 ps            133 to 242 ps
 ========  ======  =============  ================  ==================
 
-The SRAM clocks lead the registers on purpose (specification, section 9.3),
-by 36 to 105 ps at SS and 24 to 58 ps at FF in run route-6. The tree carries
-no delay for useful skew.
+Each SRAM clock pin has a buffer of its own on the core_clk tree, tapped
+to lead the registers (specification, section 9.3). The table gives each
+SRAM clock's arrival against the mean register arrival of its corner in run
+route-7, from the flow's clock report on the final layout. A negative offset
+is a lead. The catalog, the tag ways and state banks 0 and 1 lead the
+registers, and state banks 2 to 7 arrive with them or after them.
+
+===================================  ================  ================
+SRAM clock pins                      Offset, SS (ps)   Offset, FF (ps)
+===================================  ================  ================
+catalog                              -60.3             -35.1
+tag ways 0 to 3                      -58.9 to -12.8    -34.4 to -9.1
+state banks 0 and 1                  -122.6 to -81.3   -65.8 to -45.4
+state banks 2 and 3                  -2.0 to -1.0      1.9 to 3.0
+state banks 4 to 7                   12.5 to 23.3      15.3 to 24.9
+===================================  ================  ================
+
+Hold at FF passes at every timed SRAM input, with 14.8 ps at the worst
+(``g_bank[7]``, ``wdata_in[27]``). Of the 1,382 SRAM inputs, 1,254 are
+timed, and the other 128 end a clock-domain crossing and have no hold
+check. The tree carries no delay for useful skew.
 
 6. Resets
 =========
@@ -212,13 +231,13 @@ against its clock (specification, section 9.1). scan_en is timed against
 both clocks.
 
 The chain lengths are those of the build's ``scan_chains.csv``. The table
-gives them for run route-6, whose chains hold 6,831 scan flops. Its scan shift
+gives them for run route-7, whose chains hold 6,815 scan flops. Its scan shift
 simulation passed through all nine chains.
 
 =======  ======================  ==========
 Chains   Flops per chain         Clock
 =======  ======================  ==========
-0 to 7   754 or 755              core_clk
+0 to 7   752 or 753              core_clk
 8        798                     ring_clk
 =======  ======================  ==========
 
@@ -242,27 +261,27 @@ ring_out_valid, ring_out_data            1.8 ns   ring_clk
 scan ports, mode func           500 ps   555 ps   own clock
 ==============================  =======  =======  =========
 
-In run route-6 the port registers of core_clk lie within 33 ps of their
-clock's mean arrival at SS, 24 ps at TT and 18 ps at FF, and those of ring_clk
-within 93 ps at SS. Each is within 5% of its clock's period.
+In run route-7 the port registers of core_clk lie within 31 ps of their
+clock's mean arrival at SS, 22 ps at TT and 17 ps at FF, and those of ring_clk
+within 82 ps at SS. Each is within 5% of its clock's period.
 
 The Liberty views give the same ports against the block's clock pins. An
 input must reach its pin no later than the period, less the setup arc and the
 uncertainty, after the clock edge at the clock pin, and no sooner than the
 hold arc and the hold uncertainty after it. The table gives the worst arcs
-of each interface's inputs in the views of run route-6 (commit ad16a91).
+of each interface's inputs in the views of run route-7 (commit 93ac57a).
 
 ===========  ======  ======  ======  ======  ======  ======
 Inputs       Setup (ps)              Hold (ps)
 -----------  ----------------------  ----------------------
 Interface    SS      TT      FF      SS      TT      FF
 ===========  ======  ======  ======  ======  ======  ======
-descriptor   90      43      16      173     139     121
-feedback     238     138     80      181     147     126
-sel_ready    154     112     105     178     135     117
-ring         405     276     201     185     135     111
-scan 0 to 7  -113    -102    -91     202     157     131
-scan 8       -62     -59     -56     98      89      80
+descriptor   89      42      16      180     140     122
+feedback     215     127     101     195     153     127
+sel_ready    191     119     78      169     130     113
+ring         345     245     188     193     142     118
+scan 0 to 7  -86     -85     -85     189     149     123
+scan 8       -76     -70     -66     113     100     90
 ===========  ======  ======  ======  ======  ======  ======
 
 The clock-to-output of each interface's outputs at 5 fF is given below, from
@@ -271,19 +290,23 @@ the same views.
 =====================  ===============  ===============  ===============
 Outputs                SS (ps)          TT (ps)          FF (ps)
 =====================  ===============  ===============  ===============
-desc_ready             530 to 540       385 to 388       301 to 301
-fb_ready               534 to 544       389 to 391       304 to 304
-sel_valid, sel_data    508 to 695       368 to 522       287 to 425
-ring_out               401 to 483       293 to 344       231 to 266
-scan_out 0 to 7        422 to 611       306 to 445       239 to 350
-scan_out 8             441 to 455       321 to 323       249 to 251
+desc_ready             507 to 520       367 to 370       285 to 285
+fb_ready               510 to 522       369 to 372       287 to 287
+sel_valid, sel_data    498 to 670       361 to 496       280 to 396
+ring_out               427 to 454       313 to 328       248 to 258
+scan_out 0 to 7        418 to 562       299 to 408       231 to 320
+scan_out 8             464 to 465       337 to 339       265 to 268
 =====================  ===============  ===============  ===============
 
 Read from the mean register clock of the views (section 5), every interface
 keeps margin against its budgets in setup and hold at every corner. At SS, for
-example, sel_data leaves 695 ps after the clock pin, 383 ps after the mean
-register clock of 312 ps, within the 523 ps that the period allows after the
+example, sel_data leaves 670 ps after the clock pin, 369 ps after the mean
+register clock of 301 ps, within the 523 ps that the period allows after the
 555 ps budget and the uncertainty.
+
+The views leave out the 5% on-chip variation of the block's own sign-off.
+With it, the inputs ring_in_data[2] and [3] miss hold at FF by 2.8 and
+3.8 ps in run route-7 (section 10).
 
 The reserved inputs (desc_data[95:92] and fb_data[63:60]) and scan_en have
 no arcs. Each raw reset has a setup arc only. No path runs from an input to
@@ -299,33 +322,41 @@ M7. The block takes it by ECO on its frozen routed database
 (``make kit-eco``, specification, section 9.5), which keeps the outline, the
 pins, the macros and the power grid, so the abstract does not change.
 
-The views of the updated block are written by ``make handoff
+The chip takes the updated block. Its views are written by ``make handoff
 HANDOFF_FROM=build/flow/results/asap7/hoolock_pse/kit_eco
 HANDOFF_KIT=build/kit_eco/kit``, which times it with the updated Liberty and
 copies its SPEF, extracted with the updated rules. On a routed block the
 update raised the block's wire capacitance from 68.9 pF to 75.3 pF
-(specification, section 9.5). The kit-update ECO has not yet run on the block
-of run route-6, so the updated block's timing is not measured.
+(specification, section 9.5). The kit-update ECO has not yet completed on
+the block of run route-7, so the updated block's timing is not measured.
 
 10. Open items
 ==============
 
 The misses below are still listed in ``signoff/pending``. Each is a figure of
-run route-6.
+run route-7.
 
 ==============================  =====================  ======================
 Item                            Figure                 Limit
 ==============================  =====================  ======================
-Registers against the RTL       204 of 7,186 differ    every one equal
-SRAM inputs against the RTL     136 of 1,523 differ    every one equal
+Hold at FF, mode func           -3.8 ps, 3 endpoints   at least 0
+Hold at FF, mode shift          -3.8 ps, 3 endpoints   at least 0
 ==============================  =====================  ======================
 
-The differing registers and SRAM inputs lie in or are fed by the register
-arrays of the new stages. The flow's synthesis names each such array as one
-flat word and the check names it by element, so 178 registers of the RTL and
-230 of the netlist found no partner. All 172 outputs were proved equal to the
-RTL, and the testbench passed on both netlists. The misses of run route-4 in
-setup at SS and at the port registers are gone in run route-6.
+Both misses lie on the same three endpoints, at the ring input registers
+``u_ring.u_node.symbol[2]`` and ``[3]``. Their data pins miss by 2.8 and
+3.8 ps from ring_in_data[2] and [3], and the scan input of ``symbol[2]``
+misses by 1.9 ps from ``u_ring.u_snapshot_cdc.ring_counters[69]``. These
+registers stand 110 um from their leaf clock buffer, so the ECO stage gives
+them a clock buffer of their own. After routing it delays their clock by
+64 ps, more than the placement estimate on which the hold repair worked. A
+hold repair on the extracted routed block has not yet been run.
+
+Every other check of the sign-off command that applies to the block passed
+on run route-7. The rtl check, which failed on run route-6 in its register
+matching, is among them. One of its 22,232 compare points
+(``u_core.u_state_unit.q_sum_high[143]``) rests on 20,000 random cycles and
+not on a proof.
 
 No timing view of mode shift is written. The chip times scan shift from the
 netlist, the SPEF and ``hoolock_pse_shift.sdc``.

@@ -974,10 +974,13 @@ clock wires are estimated on M5, the layer they mostly take. The 21 SRAM clock
 pins are taken off the tree before it is built. Each then gets a BUFx4 of its
 own, tapped from the ungated core_clk tree where the arrival leads the
 registers' mean by 55 ps at SS. The taps are discrete, so on the routed block
-the SRAM clocks lead by 36 to 105 ps at SS and 24 to 58 ps at FF (run route-6,
-after the ECO stage). The lead gives the SRAM inputs,
-which need 50 ps of hold, their margin at FF, and the bank read data the same
-time at SS. A leaf buffer that the tree builder leaves more than 15 um from
+the SRAM clocks lie between 123 ps ahead of the registers' mean and 23 ps
+after it at SS, and between 66 ps ahead and 25 ps after at FF (run route-7,
+after the ECO stage; every one led in run route-6). The lead gives the SRAM
+inputs, which need 50 ps of hold, their margin at FF, and the bank read data
+the same time at SS. The hold repair covers the banks whose clock comes
+late, and hold at every SRAM input passes at FF (worst 14.8 ps, run
+route-7). A leaf buffer that the tree builder leaves more than 15 um from
 the box around its registers is moved into the middle of them, because its
 long leaf wire otherwise slows the clock edge at the registers past the
 60 ps limit.
