@@ -273,10 +273,11 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 
 # The flow itself times no typical corner, so its Liberty is named here.
+# The kit update's file lists begin with a comment line.
 HANDOFF_LIBS = $(if $(HANDOFF_KIT), \
-                 SLOW_LIB_FILES="$$(cat $(abspath $(HANDOFF_KIT))/slow.libs)" \
-                 TYPICAL_LIB_FILES="$$(cat $(abspath $(HANDOFF_KIT))/typical.libs)" \
-                 FAST_LIB_FILES="$$(cat $(abspath $(HANDOFF_KIT))/fast.libs)" \
+                 SLOW_LIB_FILES="$$(grep -v '^\#' $(abspath $(HANDOFF_KIT))/slow.libs)" \
+                 TYPICAL_LIB_FILES="$$(grep -v '^\#' $(abspath $(HANDOFF_KIT))/typical.libs)" \
+                 FAST_LIB_FILES="$$(grep -v '^\#' $(abspath $(HANDOFF_KIT))/fast.libs)" \
                  LAYER_PARASITICS_FILE=$(abspath $(HANDOFF_KIT))/set_rc.tcl, \
                  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
 
