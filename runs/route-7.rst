@@ -151,3 +151,81 @@ every SRAM input:
 The bench (10 runs), coverage (99.72% of lines, 97.92% of branches), mutants
 (29 of 30, and 18 of 20 in control, with the three survivors that run bench-4
 traced) and gate-level simulation passed in the same run.
+
+5. Kit-update ECO
+=================
+
+``make kit-eco KIT_ECO_THREADS=8`` ran on the ECO database of the frozen
+block in a fresh clone at commit b5a9988 (kit scripts of commit b6e63a9), in
+45 minutes. The updated Liberty files ban 65 of 606 kit cells a corner, and
+the block held no banned instance. kit-start extracted the block with the
+updated rules: setup -29.1 ps at SS (TNS -0.362 ns), hold -12.0 ps. One leaf
+clock buffer whose registers read 62.1 ps of clock slew at TT was sized up
+(BUFx8 to BUFx10).
+
+.. code-block:: text
+
+   repair_design: 10 buffers in 6 nets
+   first setup pass: 217 cells resized (190 in threshold voltage)
+   After the first pass, extracted again          setup -7.1 ps
+   second setup pass: 290 cells resized (290 in threshold voltage), 1 buffer
+   hold: 8 buffers
+   After the repair, with estimates               setup +11.0 ps, hold +15.0 ps
+   Kit ECO: 32 cells added, 26 resized, 475 swapped in threshold voltage, 128 nets to route again
+   kit-route: 923, 173, 165, 10, 0 router violations; 19.4 GB peak
+
+The sign-off run (``signoff run signoff/hoolock_pse_eco.toml --record -j 8``
+at commit baf9b46) passed every check but setup at SS.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.008757 ns (at least 0), u_core.u_state_unit.last_valid$_SDFF_PP0_/QN to u_core.u_state_unit.p_neg[171]$_DFF_P_/D; 8 of 15067 endpoints miss, by 0.02813 ns in all
+   PASS  frozen       9 of 9 items passed
+   PASS  rtl          7 of 7 items passed
+   SIGNOFF FAIL hoolock_pse_eco (not signed off): 27 passed; failed: slack
+
+The second setup pass gained nothing after routing: its 290 swaps read
++18 ps against the extraction of the first pass, and the routed block came
+out 1.7 ps worse than that extraction. The repair keeps the extraction on
+untouched nets, but every net of a swapped or sized cell is estimated again
+from the placement, which reads about 30 ps faster than extraction on this
+block (+14.6 against -16.2 ps on the frozen block under the update), so each
+swap looks better than it is. A second kit-ECO round on the routed kit block
+(``make kit-eco KIT_ECO_FROM=<kit block> KIT_ECO_VARIANT=kit_eco2``) started
+from -8.8 ps and stopped in its first setup move with a segmentation fault
+in the repair (``grt::GlobalRouter::addDirtyNet`` under ``swapMaster``). The
+miss stays in ``signoff/pending`` with these three attempts.
+
+The kit update took the frozen block's hold miss with it: hold at FF reads
++7.0 ps on the kit-update block, where the repair worked on the extraction
+of the routed block. ``make kit-eco-checks`` passed (no banned cell among
+124,296 instances, 13 macros and 112,012 supply wires and vias as frozen,
+SLVT 21.43%), and so did ``make checks`` on the kit-update database.
+
+=====================================  ==================  ==================
+Figure                                 Frozen block        Kit-update block
+=====================================  ==================  ==================
+setup WNS at SS, func                  +0.0120 ns          -0.0088 ns
+setup WNS at TT and FF                 +0.190, +0.283 ns   +0.198, +0.275 ns
+hold WNS at FF, both modes             -0.0038 ns          +0.0070 ns
+clock-pin slew at TT                   57.7 ps             49.6 ps
+data slew at SS                        252 ps              255 ps
+placed cells, cell area                53,384, 6,988.1     53,416, 6,992.3 um2
+power, workload at TT                  81.2 mW             81.3 mW
+=====================================  ==================  ==================
+
+6. Release runs
+===============
+
+``signoff run --release`` ran on both levels after the records. On the
+frozen level it failed on hold at FF alone, marked open by its pending row.
+RELEASE_KIT
+
+7. Open
+=======
+
+Hold at FF on the frozen block (three ring input registers behind the ECO's
+far-sink clock buffer) and setup at SS on the kit-update block. The ECO
+stage's router left 352 violations of its own rules after its DRT-1231
+retry, which the sign-off routing check and deck do not find.

@@ -13,66 +13,69 @@ with 13 SRAM macros, and the weighted pick spans pipeline stages P and Q
 (specification, section 6). The kit update is taken by ECO on the frozen
 block as the second level, `hoolock_pse_eco`.
 
-![Routed block after the ECO stage, run route-6](runs/hoolock_pse_routed.png)
+![Routed kit-update block (level hoolock_pse_eco), run route-7](runs/hoolock_pse_eco_routed.png)
 
-The block is **not signed off**. The last sign-off run (run route-6) ran
-on the ECO database of a clean-checkout `make signoff`, with the stages up
-to finish at commit ab8a6a6 and the ECO stage at commit ad16a91, whose
-inputs to those stages are identical. Every check passed except one: the
-sign-off command's `rtl` check, which pairs the final netlist's registers
-with the RTL's, found 204 registers and 136 SRAM inputs that differ, all in
-or fed by the register arrays of the new pipeline stages, while all 172
-outputs were proved equal and the bench passed on both netlists. The cause
-is open (`signoff/pending`). The project's own checks (scan shift through
-all nine chains, the four-state reset simulation, the SLVT share and the
-floorplan check) passed on the same database. Setup at SS now passes with +0.012 ns and the
-port registers lie within 0.033 ns of the mean clock arrival, so the misses
-of run route-4 are gone, without any useful skew in the clock tree.
+The block is **not signed off**, and release 1.0 is not declared. Run
+route-7 rebuilt the frozen block (`hoolock_pse`) and took the kit update on
+it by ECO (`hoolock_pse_eco`, the block that the chip takes). The kit-update
+block passed every check of the sign-off command but one: setup at SS misses
+by 8.8 ps at eight endpoints of stage S's products, which its repair read
+as met with placement estimates for the nets that it changed. Its hold,
+clocks, electrical, power grid, routing, DRC, LVS and rtl checks pass, no
+banned cell remains, and the macros, pins, outline and grid are those of
+the frozen block. Both misses are listed in `signoff/pending` with their
+attempts, and `signoff run --release` fails on each level for that reason
+alone.
+
+The frozen block of run route-7 passed every check of the sign-off command
+but one, rtl included: hold at FF misses by 3.8 ps at three endpoints, the
+ring input registers `u_ring.u_node.symbol[2]` and `[3]` behind the clock
+buffer that the ECO stage gives them (listed in `signoff/pending`). Its
+stages up to finish ran at commit 0be8cf7 and its ECO stage at commit
+93ac57a, from clean checkouts with eight and seven threads. The project's own
+checks (scan shift through all nine chains, the four-state reset
+simulation, the SLVT share and the floorplan check) passed on the same
+database.
 
 Since the freeze, the weighted pick spans stages P and Q (specification,
 sections 6 and 10), which adds one cycle of latency (10 of 11) and widens the
-weight lag to three operations. In the frozen outline (die 182.736 x
-114.210 um) the changed netlist starts at 51.54% utilization against
-54.10% at the freeze, and placement meets its target with -0.0285 ns (run
-place-5). The kit-update ECO (`make kit-eco`, level `hoolock_pse_eco`) is
-scripted with its checks and sign-off configuration (section 9.5 of the
-specification). On this frozen block its repair stage stopped in
-incremental global routing with congestion, so the second level has no
-layout and no sign-off yet.
+weight lag to three operations, and the stage registers hold only bits that
+are not known in advance, which the sign-off command's register matching
+needs. In the frozen outline (die 182.736 x 114.210 um) the netlist starts
+at 51.56% utilization against 54.10% at the freeze.
 
 ## Targets and results
 
 Each figure names the run and commit that produced it (see `runs/runs.rst`).
-Routed figures are the sign-off command's on run route-6 (commit ad16a91,
-stages up to finish from ab8a6a6 with identical inputs), on the database of
-the ECO stage, unless the row says otherwise.
+Routed figures of `hoolock_pse` are the sign-off command's on run route-7
+(stages to finish at commit 0be8cf7, ECO stage at 93ac57a, sign-off at
+b5a9988), on the database of the ECO stage. Figures of `hoolock_pse_eco`
+are the sign-off command's on the kit-update ECO of that block (kit ECO at commit b5a9988 with eight threads, sign-off at baf9b46).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | `hoolock_pse` (frozen) | `hoolock_pse_eco` (kit update) |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0117 ns (TT +0.181, FF +0.245) | route-6, ad16a91 |
-| Placed timing within about 5% | WNS >= -0.056 ns | -0.0285 ns | place-5, 4c4828a |
-| Ring clock | 4.0 ns | setup met (+1.33 ns in the flow's report) | route-6, ad16a91 |
-| Hold, both modes, SS TT FF | >= 0 | +0.0009 ns at FF, +0.012 ns at TT, +0.022 ns at SS | route-6, ad16a91 |
-| Clock-pin slew at TT | <= 60 ps | 56.4 ps, 0 of 6,841 pins over | route-6, ad16a91 |
-| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | func 0.033 ns at SS, 0.024 at TT, 0.018 at FF; shift within | route-6, ad16a91 |
-| Data slew (Liberty limit) | <= 320 ps | 268 ps at SS, 0 pins over | route-6, ad16a91 |
-| Outline and starting utilization | 1.6:1 at 54%, fixed at the freeze | die 182.736 x 114.210 um; 54.10% at the freeze, 51.54% for the pick over P and Q | place-3, a373529; place-5, 4c4828a |
-| Cells | about 50,000 | 45,551 synthesised, 52,368 placed | route-6, ad16a91 |
-| SLVT share | <= 32% of cells | 21.85% of 52,368 | route-6, ad16a91 |
-| Pins: wide buses north in order, ring west/east | as specified | all 367 pins in table order | route-6, ad16a91 |
-| Signal layers | M1 to M7 | no signal wire above M7 | route-6, ad16a91 |
-| Full scan with clock gating | 9 chains | 9 chains of 6,831 scan flops (754 or 755 flops on core_clk, 798 on ring_clk), ordered along the tree's leaves, flushed on the final netlist | route-6, ad16a91 |
-| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the detailed router left 482 violations of its own rules in the ECO, which the deck does not find | route-6, ad16a91 |
-| RTL against netlist | proved equal | fails: 204 registers and 136 SRAM inputs differ in the register matching (pending) | route-6, ad16a91 |
-| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | route-6, ad16a91 |
-| Power with the workload | reported | 81.3 mW, estimate (macros 76.7 mW) | route-6, ad16a91 |
-| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | bench-4, 14579da |
-| Latency | <= 11 cycles | 10 cycles, asserted on 54 isolated descriptors | bench-4, 14579da |
-| Bench | every run passes | 10 of 10 runs pass, and on both netlists (gatesim) | bench-4; route-6 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | bench-4, 14579da |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in the run record) | bench-4, 14579da |
-| Hold buffers | only what the clocks and paths need | 2,898 after the tree, 3,088 after global routing, 77 more in the ECO, against 13,847 and 14,107 in route-5 | route-6, ab8a6a6 and ad16a91 |
-| Kit-update ECO | passes with the same limits, no banned cell, macros, pins and grid as frozen | not complete: 65 of 606 cells a corner banned by query, 0 banned instances in the route-6 block; under the update its setup read -14.3 ps with global-route parasitics and the repair reached -3.1 ps, then incremental global routing stopped with congestion (GRT-0116) | route-6, ad16a91 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0120 ns (TT +0.190, FF +0.283) | -0.0088 ns at SS on 8 endpoints (pending), TT +0.198, FF +0.275 |
+| Placed timing within about 5% | WNS >= -0.056 ns | -0.0285 ns (run place-5, commit 4c4828a) | |
+| Hold, both modes, SS TT FF | >= 0 | -0.0038 ns at FF on 3 endpoints (pending), +0.012 ns at TT, +0.031 ns at SS | +0.0070 ns at FF, +0.021 ns at TT, +0.025 ns at SS |
+| Clock-pin slew at TT | <= 60 ps | 57.7 ps, 0 of 6,825 pins over | 49.6 ps, 0 of 6,825 pins over |
+| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | core_clk 0.031 ns at SS, 0.022 at TT, 0.017 at FF | core_clk 0.031 ns at SS, 0.023 at TT, 0.018 at FF |
+| Data slew (Liberty limit) | <= 320 ps | 252 ps at SS, 0 pins over | 255 ps at SS, 0 pins over |
+| Outline and starting utilization | 1.6:1 at 54%, fixed at the freeze | die 182.736 x 114.210 um; 54.10% at the freeze (run place-3, commit a373529), 51.56% now | same outline and macros |
+| Cells | about 50,000 | 45,575 synthesised, 53,384 placed | 53,416 placed |
+| SLVT share | <= 32% of cells | 20.57% of 53,384 (project check) | 21.43% of 53,416 (project check) |
+| Signal layers | M1 to M7 | no signal wire above M7 | no signal wire above M7 |
+| Full scan with clock gating | 9 chains | 9 chains of 752 to 798 flops, flushed on the final netlist | the same 9 chains, flushed (project check) |
+| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the detailed router left 352 violations of its own rules in the ECO, which the deck does not find | sign-off routing, DRC and LVS pass; the detailed router ended with 0 violations |
+| RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (6,846 of 6,847 registers proved, 0 differences in 64 random runs) |
+| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS |
+| Power with the workload | reported | 81.2 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate |
+| Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) |
+| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | |
+| Latency | <= 11 cycles | 10 cycles, asserted on 88 isolated descriptors | |
+| Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in run record bench-4) | |
+
 
 ## Use
 
@@ -105,5 +108,6 @@ The specification is `doc/spec.rst`, the behaviour at the ports and
 registers `doc/interface.rst`, the block as the chip sees it
 `doc/integration.rst`, and the design review `doc/design_review.rst`.
 The flow's results repeat exactly only at a fixed thread count: run
-route-6 built the stages up to finish with eight threads and the ECO stage
-with seven (`make signoff THREADS=7` on the stamped stages).
+route-7 built the stages up to finish with eight threads, the ECO stage with
+seven and the kit-update ECO with eight, on stamped stages copied between
+clean checkouts.
