@@ -203,6 +203,18 @@ command's.
      - 6,988.1
      - 8; ECO 7
      - route-7.rst
+   * - route-7, kit update
+     - kit ECO of b5a9988 on route-7's frozen block
+     - GDS, sign-off of hoolock_pse_eco and project checks
+     - -0.0088
+     - -0.028
+     - +0.0070 (FF)
+     - 0
+     - 0 (sign-off deck and router)
+     - 53,416
+     - 6,992.3
+     - 8
+     - route-7.rst, section 5
 
 2. Bench runs
 =============
