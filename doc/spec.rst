@@ -1031,12 +1031,20 @@ because the flavours share one layout, and only nets whose pins changed or
 moved lose their wires and are routed, globally and then in detail. When
 the router stops on a pin that lost its access points beside the new cells
 (DRT-1231), that pin's net loses its wires as well and the routing runs
-again, up to three times. After such a retry the
-router stopped with 482 violations of its own rules, mostly spacing between
-the rails and nets that the ECO had not touched. Removing the wires of the
-286 nets in its report and routing them again gave the same 482, so that
-round is not part of the stage. The sign-off deck and routing check found no
-violation in that layout (run route-6).
+again, up to three times. After such a retry the router stopped with 482
+violations of its own rules in run route-6 and 352 in run route-7, mostly
+spacing between the rails and nets that the ECO had not touched. Removing
+the wires of the 286 nets in its report and routing them again gave the same
+482, so that round is not part of the stage. The sign-off deck and routing
+check found no violation in either layout.
+
+The changed nets are estimated from the placement, which reads setup about
+30 ps better than extraction on this block, and a threshold-voltage swap
+makes its cell's nets count as changed. A repair pass of swaps can therefore
+read as met and gain little after routing: the kit-update ECO of run route-7
+read +11.0 ps and routed at -8.8 ps. The setup margin of 12 ps covers the
+frozen block's ECO (+12.8 ps read, +12.0 ps signed off in run route-7), not
+that case.
 
 The constraints set no slew limit on clock paths, so the Liberty limits and
 the sign-off limit on clock pins apply.
