@@ -327,8 +327,17 @@ HANDOFF_FROM=build/flow/results/asap7/hoolock_pse/kit_eco
 HANDOFF_KIT=build/kit_eco/kit``, which times it with the updated Liberty and
 copies its SPEF, extracted with the updated rules. On a routed block the
 update raised the block's wire capacitance from 68.9 pF to 75.3 pF
-(specification, section 9.5). The kit-update ECO has not yet completed on
-the block of run route-7, so the updated block's timing is not measured.
+(specification, section 9.5).
+
+On run route-7 the kit-update ECO found no banned instance, kept the 13
+macros and every supply wire and via of the frozen block, and sized up one
+leaf clock buffer. The updated block reads hold +7.0 ps at FF, clock-pin
+slew 49.6 ps at TT and port skew at the core_clk port registers of 31, 23
+and 18 ps at SS, TT and FF, and it misses setup at SS by 8.8 ps (section
+10). Power and IR drop are those of the frozen block within 0.1 mW and
+0.01%. The figures of sections 2 to 8 are the frozen block's. The updated
+block's views are written from the same outline and pins, so its abstract
+is the frozen block's.
 
 10. Open items
 ==============
@@ -341,6 +350,7 @@ Item                            Figure                 Limit
 ==============================  =====================  ======================
 Hold at FF, mode func           -3.8 ps, 3 endpoints   at least 0
 Hold at FF, mode shift          -3.8 ps, 3 endpoints   at least 0
+Setup at SS, updated block      -8.8 ps, 8 endpoints   at least 0
 ==============================  =====================  ======================
 
 Both misses lie on the same three endpoints, at the ring input registers
@@ -349,11 +359,17 @@ Both misses lie on the same three endpoints, at the ring input registers
 misses by 1.9 ps from ``u_ring.u_snapshot_cdc.ring_counters[69]``. These
 registers stand 110 um from their leaf clock buffer, so the ECO stage gives
 them a clock buffer of their own. After routing it delays their clock by
-64 ps, more than the placement estimate on which the hold repair worked. A
-hold repair on the extracted routed block has not yet been run.
+64 ps, more than the placement estimate on which the hold repair worked.
+The kit-update ECO, which repairs on the extracted routed block, took these
+paths to +7.0 ps on the updated block.
 
-Every other check of the sign-off command that applies to the block passed
-on run route-7. The rtl check, which failed on run route-6 in its register
+The updated block misses setup at SS on eight endpoints of stage S's
+products (``u_core.u_state_unit.p_neg[171]`` the worst), from
+``u_core.u_state_unit.last_valid``. Its repair read the paths as met with
+placement estimates on the nets of the cells that it swapped.
+
+Every other check of the sign-off command that applies to either level
+passed on run route-7. The rtl check, which failed on run route-6 in its register
 matching, is among them. One of its 22,232 compare points
 (``u_core.u_state_unit.q_sum_high[143]``) rests on 20,000 random cycles and
 not on a proof.
