@@ -220,7 +220,17 @@ power, workload at TT                  81.2 mW             81.3 mW
 
 ``signoff run --release`` ran on both levels after the records. On the
 frozen level it failed on hold at FF alone, marked open by its pending row.
-RELEASE_KIT
+On the kit-update level (commit baf9b46) it failed on setup at SS alone, 28
+checks passing; its pending row was committed after that run had started.
+
+.. code-block:: text
+
+   SIGNOFF FAIL hoolock_pse (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hoolock_pse_eco (not signed off): 28 passed; failed: slack; not applicable: lock, antenna, rebuilt, levels, faults
+
+``make handoff`` wrote and checked the views of both blocks (SS, TT and FF
+Liberty, LEF, netlist, SPEF, GDS and the SDC of both modes). The kit-update
+block's abstract equals the frozen block's.
 
 7. Open
 =======
