@@ -145,9 +145,11 @@ export POST_FINAL_REPORT_TCL       = $(HOOLOCK_FLOW)/final_corners.tcl
 # ECO
 # ------------------------------------------------------------------------------
 
-# The three registers whose clock slew missed 60 ps at TT stood 57 to 60 um
-# from their leaf buffers (run route-4, first ECO); those that passed, 54 um
-# at most.
+# A register whose clock pin sees more than HOOLOCK_ECO_CLOCK_SLEW ps at TT on
+# the extraction gets a clock buffer beside it (the limit is 60 ps), shared
+# with such registers within half of HOOLOCK_ECO_CLOCK_SINK_REACH um. The
+# ECO times the typical corner for this, besides the flow's two.
+export HOOLOCK_ECO_CLOCK_SLEW       = 57
 export HOOLOCK_ECO_CLOCK_SINK_REACH = 55
 export HOOLOCK_ECO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
 export HOOLOCK_ECO_SLEW_MARGIN      = 20

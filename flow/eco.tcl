@@ -74,15 +74,19 @@ remove_fillers
 
 # The tree builder can leave a register far from the rest of its leaf: in run
 # route-2 the ring reset synchroniser stood 135 um from its leaf's other
-# registers and saw 128 ps of clock slew at typical. Registers farther than
-# the reach from their leaf buffer get a clock buffer of their own beside
-# them, so that the long wire drives one buffer input instead of a clock pin.
+# registers and saw 128 ps of clock slew at typical. A register whose clock
+# pin sees more than HOOLOCK_ECO_CLOCK_SLEW ps of slew at TT on the extraction
+# gets a clock buffer beside it, shared with such registers near it, so that the long wire drives one
+# buffer input instead of a clock pin. The choice is by slew, not by
+# distance: in run route-7 a distance of 55 um took the ring's symbol
+# registers, 110 um from their leaf buffer but on an M6 wire with 47.6 ps of
+# slew, and the buffer's new input wire, routed on M4, made their clock
+# 50 ps later at FF, which broke input hold there by 3.8 ps.
 # This comes ahead of the repair, which estimates the new nets from the
-# placement: the buffer delays those registers' clock by about 12 ps at FF,
-# which broke hold at a port register by 0.6 ps when it came after the
-# repair (run route-7).
+# placement.
 set dbu         [$block getDbUnitsPerMicron]
 set sink_reach  [expr {$::env(HOOLOCK_ECO_CLOCK_SINK_REACH) * $dbu}]
+set sink_slew   $::env(HOOLOCK_ECO_CLOCK_SLEW)
 set sink_master [[ord::get_db] findMaster $::env(HOOLOCK_ECO_CLOCK_BUFFER)]
 set sink_count  0
 set clock_nets  {}
@@ -90,6 +94,19 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
     lappend clock_nets $net
   }
+}
+array set scene_keys {-scenes typical}
+set typical_scenes [sta::parse_scenes_or_all scene_keys]
+
+proc clock_pin_slew {iterm scenes} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
 }
 
 proc pin_point {iterm} {
@@ -111,11 +128,12 @@ foreach net $clock_nets {
   if {$driver eq "" || [llength $sinks] == 0} continue
   lassign [pin_point $driver] dx dy
 
-  # Far registers near one another share a buffer.
+  # Registers within half the reach of one another share a buffer.
   set groups {}
   foreach sink $sinks {
     lassign [pin_point $sink] sx sy
-    if {abs($sx - $dx) + abs($sy - $dy) <= $sink_reach} continue
+    set slew($sink) [clock_pin_slew $sink $typical_scenes]
+    if {$slew($sink) <= $sink_slew} continue
     set placed 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
       lassign [lindex $groups $index] gx gy members
@@ -144,8 +162,8 @@ foreach net $clock_nets {
     foreach sink $members {
       $sink disconnect
       $sink connect $output
-      puts [format "Far clock sink %s/%s on %s: %.1f um from its leaf buffer, now on %s" \
-        [[$sink getInst] getName] [[$sink getMTerm] getName] [$net getName] \
+      puts [format "Far clock sink %s/%s on %s: %.1f ps at TT, %.1f um from its leaf buffer, now on %s" \
+        [[$sink getInst] getName] [[$sink getMTerm] getName] [$net getName] $slew($sink) \
         [expr {double(abs([lindex [pin_point $sink] 0] - $dx) + abs([lindex [pin_point $sink] 1] - $dy)) / $dbu}] $name]
     }
     incr sink_count

@@ -232,6 +232,8 @@ ECO_VARIANT    ?= eco
 ECO_RESULTS    := $(FLOW_WORK)/results/asap7/hoolock_pse/$(ECO_VARIANT)
 FLOW_SIGNED    := $(ECO_RESULTS)
 
+# The ECO also times the typical corner, where the clock slew limit applies.
+ECO_CORNERS        = CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 STAGE_FILES_eco    = flow/eco.tcl flow/scan_enable.tcl flow/scan_sizes.tcl flow/route_layers.tcl
 STAGE_SECTIONS_eco = ECO
 HASH_eco           = $(call stage_hash,eco,$(HASH_finish))
@@ -249,7 +251,7 @@ stage-eco: stage-finish
 	  rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/hoolock_pse/$(ECO_VARIANT) \
 	         $(FLOW_WORK)/reports/asap7/hoolock_pse/$(ECO_VARIANT); \
 	  HOOLOCK_ECO_FROM=$(FLOW_RESULTS) \
-	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(ECO_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
 	  echo "$(HASH_eco)" > $(FLOW_STAMPS)/eco; \
