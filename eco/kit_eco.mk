@@ -24,6 +24,13 @@ export HOOLOCK_KIT_BAN_CLASSES     = AOI333 OAI333
 export HOOLOCK_KIT_CAP_RAISE       = M1 1.10 M2 1.10 M3 1.10 M4 1.10 M5 1.06 M6 1.06 M7 1.06
 export HOOLOCK_KIT_WIRE_CAP_RAISE  = 1.10
 export HOOLOCK_KIT_CLOCK_SLEW      = 57
+# Threshold-voltage swaps judged on an extraction (eco/kit_vt_swap.tcl), after
+# the repair's passes and again on the routed block: the setup slack that
+# they aim at (ps), the hold slack (ps) below which a cell keeps its flavour,
+# and at most how many rounds.
+export HOOLOCK_KIT_VT_MARGIN       = 5
+export HOOLOCK_KIT_VT_HOLD         = 15
+export HOOLOCK_KIT_VT_ROUNDS       = 6
 
 # The installed files are those that the flow reads, asked of ORFS itself.
 KIT_QUERY = $(ORFS) print-$(1) | sed -n 's/^$(1): //p'
@@ -71,36 +78,45 @@ KIT_ECO_ORFS = $(ORFS) FLOW_VARIANT=$(KIT_ECO_VARIANT) NUM_CORES=$(KIT_ECO_THREA
 # as in flow.mk: its stamp hashes the stage's files, its sections of
 # config.mk and the stamp of the stage before it. The frozen database counts
 # by its content.
-KIT_STAGE_FILES_kit-start  = eco/kit_start.tcl flow/scan_enable.tcl
-KIT_STAGE_FILES_kit-repair = eco/kit_eco.tcl eco/kit_eco.mk eco/replace_banned.tcl flow/scan_enable.tcl flow/scan_sizes.tcl \
+KIT_STAGE_FILES_kit-start  = eco/kit_extract.tcl flow/scan_enable.tcl
+KIT_STAGE_FILES_kit-repair = eco/kit_eco.tcl eco/kit_vt_swap.tcl eco/kit_eco.mk eco/replace_banned.tcl flow/scan_enable.tcl flow/scan_sizes.tcl \
                              flow/route_layers.tcl
 KIT_STAGE_FILES_kit-route  = eco/kit_route.tcl flow/route_layers.tcl
+KIT_STAGE_FILES_kit-swap   = eco/kit_extract.tcl eco/kit_swap.tcl eco/kit_vt_swap.tcl eco/kit_eco.mk flow/scan_enable.tcl
 KIT_STAGE_FILES_kit-final  = flow/final_corners.tcl
 
 KIT_STAGE_SECTIONS_kit-start  = Design
 KIT_STAGE_SECTIONS_kit-repair = Design Clock_tree Routing ECO
 KIT_STAGE_SECTIONS_kit-route  = Routing ECO
+KIT_STAGE_SECTIONS_kit-swap   = Design ECO
 KIT_STAGE_SECTIONS_kit-final  = Finish
 
 KIT_STAGE_BEFORE_kit-start  = kit
 KIT_STAGE_BEFORE_kit-repair = kit-start
 KIT_STAGE_BEFORE_kit-route  = kit-repair
-KIT_STAGE_BEFORE_kit-final  = kit-route
+KIT_STAGE_BEFORE_kit-swap   = kit-route
+KIT_STAGE_BEFORE_kit-final  = kit-swap
 
-KIT_STAGE_LATER_kit-start  = kit-repair kit-route kit-final
-KIT_STAGE_LATER_kit-repair = kit-route kit-final
-KIT_STAGE_LATER_kit-route  = kit-final
+KIT_STAGE_LATER_kit-start  = kit-repair kit-route kit-swap kit-final
+KIT_STAGE_LATER_kit-repair = kit-route kit-swap kit-final
+KIT_STAGE_LATER_kit-route  = kit-swap kit-final
+KIT_STAGE_LATER_kit-swap   = kit-final
 KIT_STAGE_LATER_kit-final  =
 
 KIT_STAGE_OUTPUTS_kit-start  = 6_kit_start.spef
 KIT_STAGE_OUTPUTS_kit-repair = 6_kit_repair.odb 6_kit_repair.sdc
-KIT_STAGE_OUTPUTS_kit-route  = 6_1_fill.odb 6_1_fill.sdc
+KIT_STAGE_OUTPUTS_kit-route  = 6_kit_route.odb 6_kit_route.sdc
+KIT_STAGE_OUTPUTS_kit-swap   = 6_kit_route.spef 6_1_fill.odb 6_1_fill.sdc
 KIT_STAGE_OUTPUTS_kit-final  = 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef 6_final.gds 6_1_merged.gds
 
-KIT_STAGE_RUN_kit-start  = $(KIT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/kit_start.tcl RUN_LOG_NAME_STEM=6_kit_start
+KIT_STAGE_RUN_kit-start  = HOOLOCK_EXTRACT_ODB=$(KIT_ECO_FROM)/6_final.odb HOOLOCK_EXTRACT_NAME=6_kit_start \
+                           $(KIT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/kit_extract.tcl RUN_LOG_NAME_STEM=6_kit_start
 KIT_STAGE_RUN_kit-repair = $(KIT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=6_kit_eco
 KIT_STAGE_RUN_kit-route  = $(KIT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/kit_route.tcl RUN_LOG_NAME_STEM=6_kit_route && \
-                           cp $(KIT_ECO_RESULTS)/6_kit_repair.sdc $(KIT_ECO_RESULTS)/6_1_fill.sdc
+                           cp $(KIT_ECO_RESULTS)/6_kit_repair.sdc $(KIT_ECO_RESULTS)/6_kit_route.sdc
+KIT_STAGE_RUN_kit-swap   = HOOLOCK_EXTRACT_ODB=$(KIT_ECO_RESULTS)/6_kit_route.odb HOOLOCK_EXTRACT_NAME=6_kit_route \
+                           $(KIT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/kit_extract.tcl RUN_LOG_NAME_STEM=6_kit_route_extract && \
+                           $(KIT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/kit_swap.tcl RUN_LOG_NAME_STEM=6_kit_swap
 KIT_STAGE_RUN_kit-final  = cp $(KIT_ECO_RESULTS)/6_1_fill.sdc $(KIT_ECO_RESULTS)/6_final.sdc && \
                            $(KIT_ECO_ORFS) do-6_report do-gds
 
@@ -125,6 +141,7 @@ endef
 $(eval $(call kit_stage,kit-start))
 $(eval $(call kit_stage,kit-repair))
 $(eval $(call kit_stage,kit-route))
+$(eval $(call kit_stage,kit-swap))
 $(eval $(call kit_stage,kit-final))
 
 # The frozen block is brought up to date first, unless another one is named.
@@ -133,7 +150,8 @@ KIT_ECO_FROZEN_STAGE = $(if $(filter $(ECO_RESULTS),$(KIT_ECO_FROM)),stage-eco)
 stage-kit-start: kit-update $(KIT_ECO_FROZEN_STAGE)
 stage-kit-repair: stage-kit-start
 stage-kit-route: stage-kit-repair
-stage-kit-final: stage-kit-route
+stage-kit-swap: stage-kit-route
+stage-kit-final: stage-kit-swap
 
 .PHONY: kit-eco kit-eco-start kit-eco-repair
 kit-eco: stage-kit-final

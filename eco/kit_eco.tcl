@@ -148,6 +148,14 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 repair_timing -setup -setup_margin $::env(HOOLOCK_ECO_SETUP_MARGIN) -repair_tns $::env(HOOLOCK_ECO_TNS_PERCENT) \
   -max_iterations $::env(HOOLOCK_ECO_SETUP_ITERATIONS) -skip_buffer_removal -skip_pin_swap -verbose
+
+# The passes above still end optimistic, since every net of a cell that they
+# swap is estimated again: on the route-7 block the second pass read +11.0 ps
+# and the extraction -1.0 ps. Swaps judged on the extraction close the rest
+# here; kit-swap does the same on the routed block.
+set ::vt_spef $::env(RESULTS_DIR)/6_kit_start.spef
+source $::env(HOOLOCK_ROOT)/eco/kit_vt_swap.tcl
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 puts "After the repair, extracted with estimates for the changed nets"
 report_worst_slack -max -digits 1

@@ -58,4 +58,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_kit_route.odb
