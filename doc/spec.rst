@@ -1015,11 +1015,16 @@ routing: the nets that it changes are estimated from the placement, and
 every other net keeps its extracted parasitics. Global-route parasitics had
 missed a data slew of 326 ps that extraction finds, and an incremental
 global routing drops the wires of every net that a trial move touched
-(run route-7, and the kit-update ECO trial on run route-6). The stage first
-gives each register that stands more than 55 um from its leaf clock buffer
-a BUFx4 of its own beside it, so that the long leaf wire drives one buffer
-input and no clock pin, and then repairs with that buffer in place, because
-it delays the register's clock by about 12 ps at FF. The repair fixes slew
+(run route-7, and the kit-update ECO trial on run route-6). The stage also
+times the typical corner. It first gives each register whose clock pin sees
+more than 57 ps of slew at TT on the extraction (the limit is 60 ps) a BUFx4
+beside it, shared with such registers within 27.5 um, so that the long leaf
+wire drives one buffer input and no clock pin, and then repairs with that
+buffer in place, because it delays the registers' clock. The choice was by
+distance (55 um) up to run route-7, which gave the ring's symbol registers,
+110 um from their leaf buffer but with 47.6 ps of slew on an M6 wire, a
+buffer whose new input wire routed on M4 and delayed their clock by 50 ps
+at FF: input hold there missed by 3.8 ps. The repair fixes slew
 with a margin of 20%, setup on the worst endpoint for at most 100 moves
 with a margin of 12 ps, without buffer removal, whose first move crashed the
 repair on one block, and without pin swaps, each of which reroutes a
@@ -1038,13 +1043,17 @@ the wires of the 286 nets in its report and routing them again gave the same
 482, so that round is not part of the stage. The sign-off deck and routing
 check found no violation in either layout.
 
-The changed nets are estimated from the placement, which reads setup about
-30 ps better than extraction on this block, and a threshold-voltage swap
-makes its cell's nets count as changed. A repair pass of swaps can therefore
-read as met and gain little after routing: the kit-update ECO of run route-7
-read +11.0 ps and routed at -8.8 ps. The setup margin of 12 ps covers the
-frozen block's ECO (+12.8 ps read, +12.0 ps signed off in run route-7), not
-that case.
+The changed nets are estimated from the placement, and a threshold-voltage
+swap makes its cell's nets count as changed. Estimated everywhere, the
+placement reads the data paths of the 2,000 worst endpoints 29.5 ps slower
+on average than extraction (the kit-start block of run route-7); the
+estimates give long nets about a tenth less capacitance and more resistance
+than their routes on M4 to M6 have. In the mix that a repair leaves, a few
+estimated nets among extracted ones, a pass read optimistic: the kit-update
+ECO of run route-7 read +11.0 ps after its second pass and -1.0 ps on the
+extraction. The setup margin of 12 ps covers the frozen block's ECO
+(+12.8 ps read, +12.0 ps signed off in run route-7); the kit-update ECO
+closes with swaps judged on the extraction (section 9.5).
 
 The constraints set no slew limit on clock paths, so the Liberty limits and
 the sign-off limit on clock pins apply.
@@ -1092,7 +1101,7 @@ AOI333 and OAI333 at xp33 only, and the flow's don't-use list keeps every
 drive below x1 out of synthesis and repair, so a block of the flow holds
 none of them. The routed block of the check below held none.
 
-The ECO (``make kit-eco``, variant kit_eco) runs in four stages, each
+The ECO (``make kit-eco``, variant kit_eco) runs in five stages, each
 redone when the content of its inputs changes.
 
 1. kit-start reads the frozen block's final database with the updated
@@ -1107,12 +1116,28 @@ redone when the content of its inputs changes.
    it, and an AOI333 or OAI333 becomes the AO333 or OA333 cell of its
    threshold voltage and an inverter. Slew, setup and hold are repaired
    with the settings of section 9.4, by sizing, threshold-voltage swaps
-   and buffers. Only new and resized cells are legalised, and nets whose
-   pins changed or moved lose their wires.
+   and buffers. The repair judges each move with placement estimates for
+   the nets of the cells that it changes, and that mix read optimistic on
+   this block (run route-7: +11.0 ps after the second pass, -1.0 ps on
+   kit-start's extraction), so threshold-voltage swaps judged on the
+   extraction follow: each round reads the extraction again, takes the
+   worst path of every endpoint below 5 ps of setup slack, and moves its
+   combinational cells to the fastest flavour that the update allows,
+   except a cell with less than 15 ps of hold slack at its output. A swap
+   keeps the cell's layout and its wires, so the extraction stays exact
+   for it. Only new and resized cells are legalised, and nets whose pins
+   changed or moved lose their wires.
 3. kit-route routes those nets. Every other net keeps its wires, but the
    detailed router reads the whole block and needs about as much memory as
-   a full route (25 GB).
-4. kit-final runs the flow's final report, which extracts the result with
+   a full route (25 GB). A net is routed again as a whole, and a new route
+   can serve a sink worse: on the route-7 block the 39-sink net of
+   place14042 came back 20 ps slower to the AND3 of the worst path, which
+   took the block from -1.0 to -8.8 ps.
+4. kit-swap extracts the routed block with the updated rules, in a session
+   of its own, and repeats the swaps of kit-repair on that extraction. They
+   need no routing. On the routed kit block of run route-7, 124 swaps in
+   two rounds took setup at SS from -8.76 to +5.14 ps, with hold unchanged.
+5. kit-final runs the flow's final report, which extracts the result with
    the updated rules, and writes the GDS.
 
 The ECO keeps the macros, the pins and the power grid of the frozen block.
