@@ -15,12 +15,11 @@ macros inside, two unrelated clocks and full scan. Its behaviour at the ports
 is given in *Hoolock-PSE path selector: specification*, section 2, and
 *Hoolock-PSE path selector: interface*.
 
-Run route-7 is the routed block of the current RTL, with the pick over
+Run route-8 is the routed block of the current RTL, with the pick over
 stages P and Q. Its stages up to finish were built at commit 0be8cf7 with
-eight threads, and its ECO stage at commit 93ac57a with seven. Its figures
+eight threads, and its ECO stage at commit 9a95188 with eight. Its figures
 and hand-off views are given below, and every figure names the run it comes
-from. The block is not signed off, because hold at FF misses by 3.8 ps at
-two ring input registers, as listed in ``signoff/pending`` (section 10).
+from. The frozen block gave SIGNOFF PASS in its release run (section 10).
 
 2. Hand-off views
 =================
@@ -64,7 +63,7 @@ the register nearest that mean with ``-reference_pin``.
 The target then checks the Liberty views against the netlist, the abstract
 and each other, and fails on a missing pin or arc, a value out of range, or
 a clock-to-output or insertion delay that does not fall from SS to TT to FF.
-The views of run route-7 passed every check.
+The views of run route-8 passed every check, on both blocks.
 
 The variables below select the block.
 
@@ -95,7 +94,7 @@ Supply layers  M8 and M9, with the block's supply pins on M9
 =============  =============================================
 
 The 367 signal pins are placed by edge as given below, in the order of
-*Hoolock-PSE path selector: pin order*. Run route-7 found every pin on its
+*Hoolock-PSE path selector: pin order*. Run route-8 found every pin on its
 edge and in that order.
 
 =======  ====================================================  =====  ======
@@ -125,7 +124,7 @@ The block is held to 2% static drop on each rail of its own, from its M9
 straps to the cells, at the power of the sustained workload. It is measured
 with the supply applied along every M9 strap. The chip's drop down to those
 straps adds to it, so the chip's budget at the straps is its total less the
-block's share. The table gives the figures of run route-7.
+block's share. The table gives the figures of run route-8.
 
 =====================  =====================  ==========================
 Figure                 Value                  Note
@@ -155,7 +154,7 @@ ring_clk  west    4.0 ns (250 MHz)     10 ns       120 ps       8 ps
 ========  ======  ===================  ==========  ===========  ===========
 
 The insertion delay from the clock pin is given below at each corner, from
-run route-7 (commit 93ac57a). The mean is taken over the register clock pins.
+run route-8 (commit 9a95188). The mean is taken over the register clock pins.
 The mean of the views leaves out the port driver, and that of the sign-off
 command counts the BUFx2 of the block's sign-off. The range is that of the
 Liberty views' clock-tree arcs, which also cover the SRAM clock pins.
@@ -163,9 +162,9 @@ Liberty views' clock-tree arcs, which also cover the SRAM clock pins.
 ========  ======  =============  ================  ==================
 Clock     Corner  Mean, views    Mean, sign-off    Range (views)
 ========  ======  =============  ================  ==================
-core_clk  SS      301 ps         356 ps            177 to 398 ps
-core_clk  TT      223 ps         254 ps            136 to 288 ps
-core_clk  FF      178 ps         197 ps            111 to 227 ps
+core_clk  SS      301 ps         356 ps            177 to 370 ps
+core_clk  TT      223 ps         254 ps            136 to 271 ps
+core_clk  FF      178 ps         197 ps            111 to 216 ps
 ring_clk  SS      234 ps         243 ps            216 to 373 ps
 ring_clk  TT      176 ps         182 ps            162 to 288 ps
 ring_clk  FF      144 ps         148 ps            133 to 242 ps
@@ -174,16 +173,16 @@ ring_clk  FF      144 ps         148 ps            133 to 242 ps
 Each SRAM clock pin has a buffer of its own on the core_clk tree, tapped
 to lead the registers (specification, section 9.3). The table gives each
 SRAM clock's arrival against the mean register arrival of its corner in run
-route-7, from the flow's clock report on the final layout. A negative offset
+route-8, from the flow's clock report on the final layout. A negative offset
 is a lead. The catalog, the tag ways and state banks 0 and 1 lead the
 registers, and state banks 2 to 7 arrive with them or after them.
 
 ===================================  ================  ================
 SRAM clock pins                      Offset, SS (ps)   Offset, FF (ps)
 ===================================  ================  ================
-catalog                              -60.3             -35.1
-tag ways 0 to 3                      -58.9 to -12.8    -34.4 to -9.1
-state banks 0 and 1                  -122.6 to -81.3   -65.8 to -45.4
+catalog                              -60.2             -35.1
+tag ways 0 to 3                      -58.8 to -12.8    -34.4 to -9.0
+state banks 0 and 1                  -122.5 to -81.3   -65.7 to -45.4
 state banks 2 and 3                  -2.0 to -1.0      1.9 to 3.0
 state banks 4 to 7                   12.5 to 23.3      15.3 to 24.9
 ===================================  ================  ================
@@ -231,7 +230,7 @@ against its clock (specification, section 9.1). scan_en is timed against
 both clocks.
 
 The chain lengths are those of the build's ``scan_chains.csv``. The table
-gives them for run route-7, whose chains hold 6,815 scan flops. Its scan shift
+gives them for run route-8, whose chains hold 6,815 scan flops. Its scan shift
 simulation passed through all nine chains.
 
 =======  ======================  ==========
@@ -261,15 +260,16 @@ ring_out_valid, ring_out_data            1.8 ns   ring_clk
 scan ports, mode func           500 ps   555 ps   own clock
 ==============================  =======  =======  =========
 
-In run route-7 the port registers of core_clk lie within 31 ps of their
-clock's mean arrival at SS, 22 ps at TT and 17 ps at FF, and those of ring_clk
-within 82 ps at SS. Each is within 5% of its clock's period.
+In run route-8 the port registers of core_clk lie within 31 ps of their
+clock's mean arrival at SS, 22 ps at TT and 18 ps at FF, and those of ring_clk
+within 15 ps at SS. Each is within 5% of its clock's period.
 
 The Liberty views give the same ports against the block's clock pins. An
 input must reach its pin no later than the period, less the setup arc and the
 uncertainty, after the clock edge at the clock pin, and no sooner than the
 hold arc and the hold uncertainty after it. The table gives the worst arcs
-of each interface's inputs in the views of run route-7 (commit 93ac57a).
+of each interface's inputs in the views of run route-8 (commit 9a95188),
+as ``scripts/view_tables.py`` reads them from the views.
 
 ===========  ======  ======  ======  ======  ======  ======
 Inputs       Setup (ps)              Hold (ps)
@@ -279,8 +279,8 @@ Interface    SS      TT      FF      SS      TT      FF
 descriptor   89      42      16      180     140     122
 feedback     215     127     101     195     153     127
 sel_ready    191     119     78      169     130     113
-ring         345     245     188     193     142     118
-scan 0 to 7  -86     -85     -85     189     149     123
+ring         345     245     188     193     142     117
+scan 0 to 7  -86     -85     -84     189     149     122
 scan 8       -76     -70     -66     113     100     90
 ===========  ======  ======  ======  ======  ======  ======
 
@@ -294,7 +294,7 @@ desc_ready             507 to 520       367 to 370       285 to 285
 fb_ready               510 to 522       369 to 372       287 to 287
 sel_valid, sel_data    498 to 670       361 to 496       280 to 396
 ring_out               427 to 454       313 to 328       248 to 258
-scan_out 0 to 7        418 to 562       299 to 408       231 to 320
+scan_out 0 to 7        418 to 562       299 to 409       231 to 321
 scan_out 8             464 to 465       337 to 339       265 to 268
 =====================  ===============  ===============  ===============
 
@@ -304,9 +304,8 @@ example, sel_data leaves 670 ps after the clock pin, 369 ps after the mean
 register clock of 301 ps, within the 523 ps that the period allows after the
 555 ps budget and the uncertainty.
 
-The views leave out the 5% on-chip variation of the block's own sign-off.
-With it, the inputs ring_in_data[2] and [3] miss hold at FF by 2.8 and
-3.8 ps in run route-7 (section 10).
+The views leave out the 5% on-chip variation of the block's own sign-off,
+under which every input meets hold at every corner in run route-8.
 
 The reserved inputs (desc_data[95:92] and fb_data[63:60]) and scan_en have
 no arcs. Each raw reset has a setup arc only. No path runs from an input to
@@ -329,50 +328,31 @@ copies its SPEF, extracted with the updated rules. On a routed block the
 update raised the block's wire capacitance from 68.9 pF to 75.3 pF
 (specification, section 9.5).
 
-On run route-7 the kit-update ECO found no banned instance, kept the 13
-macros and every supply wire and via of the frozen block, and sized up one
-leaf clock buffer. The updated block reads hold +7.0 ps at FF, clock-pin
-slew 49.6 ps at TT and port skew at the core_clk port registers of 31, 23
-and 18 ps at SS, TT and FF, and it misses setup at SS by 8.8 ps (section
-10). Power and IR drop are those of the frozen block within 0.1 mW and
-0.01%. The figures of sections 2 to 8 are the frozen block's. The updated
-block's views are written from the same outline and pins, so its abstract
-is the frozen block's.
+On run route-8 the kit-update ECO found no banned instance, kept the 13
+macros and every supply wire and via of the frozen block, sized up one leaf
+clock buffer and swapped 85 cells in threshold voltage on the routed block
+(specification, section 9.5). The updated block reads setup +5.2 ps at SS,
+hold +8.1 ps at FF, clock-pin slew 52.3 ps at TT and port skew at the
+core_clk port registers of 31, 22 and 18 ps at SS, TT and FF, and it gave
+SIGNOFF PASS in its release run. Power and IR drop are those of the frozen
+block within 0.1 mW and 0.01%. The figures of sections 2 to 8 are the
+frozen block's. The updated block's views are written from the same outline
+and pins, so its abstract is the frozen block's.
 
 10. Open items
 ==============
 
-The misses below are still listed in ``signoff/pending``. Each is a figure of
-run route-7.
+``signoff/pending`` holds no row. Both levels gave SIGNOFF PASS under
+``signoff run --release`` on run route-8 (the record of run route-8,
+section 6).
 
-==============================  =====================  ======================
-Item                            Figure                 Limit
-==============================  =====================  ======================
-Hold at FF, mode func           -3.8 ps, 3 endpoints   at least 0
-Hold at FF, mode shift          -3.8 ps, 3 endpoints   at least 0
-Setup at SS, updated block      -8.8 ps, 8 endpoints   at least 0
-==============================  =====================  ======================
-
-Both misses lie on the same three endpoints, at the ring input registers
-``u_ring.u_node.symbol[2]`` and ``[3]``. Their data pins miss by 2.8 and
-3.8 ps from ring_in_data[2] and [3], and the scan input of ``symbol[2]``
-misses by 1.9 ps from ``u_ring.u_snapshot_cdc.ring_counters[69]``. These
-registers stand 110 um from their leaf clock buffer, so the ECO stage gives
-them a clock buffer of their own. After routing it delays their clock by
-64 ps, more than the placement estimate on which the hold repair worked.
-The kit-update ECO, which repairs on the extracted routed block, took these
-paths to +7.0 ps on the updated block.
-
-The updated block misses setup at SS on eight endpoints of stage S's
-products (``u_core.u_state_unit.p_neg[171]`` the worst), from
-``u_core.u_state_unit.last_valid``. Its repair read the paths as met with
-placement estimates on the nets of the cells that it swapped.
-
-Every other check of the sign-off command that applies to either level
-passed on run route-7. The rtl check, which failed on run route-6 in its register
-matching, is among them. One of its 22,232 compare points
-(``u_core.u_state_unit.q_sum_high[143]``) rests on 20,000 random cycles and
-not on a proof.
+The notes of those runs still stand. One of the rtl check's 22,232 compare
+points (``u_core.u_state_unit.q_sum_high[143]``) rests on 20,000 random
+cycles and not on a proof. Power and IR drop are estimates, because the
+macro views are typical only, and every path through a macro is timed on
+those views. The frozen block's ECO stage ends with 354 violations of the
+detailed router's own rules after a retry on a pin without access points,
+which the sign-off routing check and DRC deck do not find.
 
 No timing view of mode shift is written. The chip times scan shift from the
 netlist, the SPEF and ``hoolock_pse_shift.sdc``.

@@ -1037,11 +1037,11 @@ moved lose their wires and are routed, globally and then in detail. When
 the router stops on a pin that lost its access points beside the new cells
 (DRT-1231), that pin's net loses its wires as well and the routing runs
 again, up to three times. After such a retry the router stopped with 482
-violations of its own rules in run route-6 and 352 in run route-7, mostly
-spacing between the rails and nets that the ECO had not touched. Removing
-the wires of the 286 nets in its report and routing them again gave the same
-482, so that round is not part of the stage. The sign-off deck and routing
-check found no violation in either layout.
+violations of its own rules in run route-6, 352 in run route-7 and 354 in
+run route-8, mostly spacing between the rails and nets that the ECO had not
+touched. Removing the wires of the 286 nets in its report and routing them
+again gave the same 482, so that round is not part of the stage. The sign-off
+deck and routing check found no violation in any of these layouts.
 
 The changed nets are estimated from the placement, and a threshold-voltage
 swap makes its cell's nets count as changed. Estimated everywhere, the
@@ -1136,7 +1136,8 @@ redone when the content of its inputs changes.
 4. kit-swap extracts the routed block with the updated rules, in a session
    of its own, and repeats the swaps of kit-repair on that extraction. They
    need no routing. On the routed kit block of run route-7, 124 swaps in
-   two rounds took setup at SS from -8.76 to +5.14 ps, with hold unchanged.
+   two rounds took setup at SS from -8.76 to +5.14 ps, with hold unchanged;
+   in run route-8, 85 swaps took it from -7.99 to +5.17 ps.
 5. kit-final runs the flow's final report, which extracts the result with
    the updated rules, and writes the GDS.
 

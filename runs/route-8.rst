@@ -104,3 +104,125 @@ rtl check                              passes              passes
 The worst hold path now ends at the scan input of ``r_fb_kind[0]``, one of
 the registers behind a far-sink buffer, at +3.5 ps. The bench, coverage,
 mutants and gate-level simulation passed in the same run.
+
+4. Kit-update ECO: swaps judged on the extraction
+=================================================
+
+Two causes lay behind the route-7 miss of 8.8 ps, both measured on that
+block.
+
+* The repair judges each move with placement estimates for every net of the
+  cells that it changes. Estimated everywhere, the placement reads the data
+  paths of the 2,000 worst endpoints 29.5 ps slower than the kit-start
+  extraction on average, but on long nets it gives about a tenth less
+  capacitance than the extraction (``net14004``: 14.1 against 17.2 fF), and
+  the mix that a repair leaves read optimistic: the second pass ended at
+  +11.0 ps estimated and -1.0 ps on the extraction.
+* kit-route routes each changed net again as a whole. The 39-sink net of
+  ``place14042`` came back 20 ps slower to the AND3 on the worst path
+  (AND3 delay 69.8 ps on kit-start's extraction, 89.7 ps routed), which took
+  the block from -1.0 to -8.8 ps.
+
+A threshold-voltage swap keeps a cell's layout and its wires, so an
+extraction stays exact for it. ``eco/kit_vt_swap.tcl`` reads an extraction,
+takes the worst path of each endpoint below 5 ps of setup slack, and moves
+the combinational cells between its startpoint and endpoint to the fastest
+flavour that the update allows, except a cell with less than 15 ps of hold
+slack at its output; it repeats until no endpoint is below 5 ps or nothing
+is left to swap (commit ad22592). It runs after the repair's passes on
+kit-start's extraction, and in the new stage kit-swap on the routed block's
+own extraction. On the routed kit block of run route-7, kit-swap's 124 swaps
+in two rounds took setup at SS from -8.76 to +5.14 ps with hold unchanged,
+and the sign-off command then found nothing failing but the pending row.
+
+``make kit-eco KIT_ECO_THREADS=8`` ran on the route-8 frozen block at commit
+b354cc1 in 51 minutes (kit-route 34 minutes, 19.0 GB peak).
+
+.. code-block:: text
+
+   kit-start, updated kit                         setup -29.2 ps, hold +3.7 ps, TNS -0.453 ns
+   Clock leaf clknet_3_6__leaf_u_core.u_state_unit.r_clk: 62.1 ps at TT, BUFx8 to BUFx10
+   repair_design: 10 buffers in 6 nets
+   first setup pass: 607 cells resized (573 in threshold voltage)
+   After the first pass, extracted again          setup -8.9 ps
+   second setup pass: 194 cells resized (191 in threshold voltage), 3 buffers
+   Swap round 1: -1.48 ps on the extraction, 17 endpoints below 5 ps, 47 cells to swap
+   Swap round 2: +0.55 ps on the extraction, 3 endpoints below 5 ps, 0 cells to swap
+   hold: 6 buffers
+   Kit ECO: 23 cells added, 34 resized, 802 swapped in threshold voltage, 125 nets to route again
+   kit-route: 1,010, 171, 162, 6, 0 router violations
+   kit-swap, routed block extracted               setup -7.99 ps
+   Swap round 1: -7.99 ps, 10 endpoints below 5 ps, 63 cells to swap
+   Swap round 2: +1.90 ps, 3 endpoints below 5 ps, 22 cells to swap
+   Swap round 3: +5.17 ps, 0 endpoints below 5 ps
+   flow's final report                            setup +5.2 ps, hold +8.1 ps
+
+Routing the changed nets cost 8.5 ps again, which kit-swap recovered with
+85 swaps and no routing.
+
+5. Kit-update block: sign-off
+=============================
+
+The sign-off run (``signoff run signoff/hoolock_pse_eco.toml --record -j 8``
+at commit 7239a9f) passed every check. Its only failure was the pending
+setup row of run route-7, under which nothing failed any more, and which was
+then removed; ``signoff/pending`` holds no row since commit 64f454c.
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS: 0.005173 ns, last_valid/QN to p_neg[171]/D
+                      hold/func/FF: 0.008079 ns, r_row[2]/QN to g_bank[4] raddr_in[2]
+   PASS  frozen       9 of 9 items passed
+   PASS  rtl          7 of 7 items passed
+   fail pending/setup/func/SS: nothing fails under the pending row hoolock_pse_eco:slack:setup/func/SS: remove the row
+
+``make kit-eco-checks`` passed (no banned cell among 124,289 instances, 13
+macros and 112,012 supply wires and vias as frozen, SLVT 22.21% of 53,404
+cells), and so did ``make checks`` on the kit-update database. The hand-off
+views of both blocks were written and checked (``make handoff``), and the
+kit-update block's abstract equals the frozen block's.
+
+=====================================  ==================  ==================
+Figure                                 Frozen block        Kit-update block
+=====================================  ==================  ==================
+setup WNS at SS, func                  +0.0088 ns          +0.0052 ns
+setup WNS at TT and FF                 +0.191, +0.283 ns   +0.198, +0.275 ns
+hold WNS at FF, both modes             +0.0035 ns          +0.0081 ns
+hold WNS at SS and TT                  +0.031, +0.016 ns   +0.025, +0.021 ns
+port skew, core_clk, SS TT FF          0.031, 0.022,       0.031, 0.022,
+                                       0.018 ns            0.018 ns
+clock-pin slew at TT                   57.7 ps             52.3 ps
+data slew at SS                        252 ps              255 ps
+IR drop VDD, VSS                       1.30%, 1.60%        1.30%, 1.60%
+placed cells, cell area                53,381, 6,987.8     53,404, 6,991.8 um2
+SLVT share                             20.57%              22.21%
+power, workload at TT                  81.2 mW             81.3 mW
+=====================================  ==================  ==================
+
+6. Release runs
+===============
+
+``signoff run --release`` ran on both levels after the records, in the
+clean checkout of the run. The frozen level ran at commit 7239a9f, once its
+pending rows were gone, and again at commit 64f454c, and the kit-update
+level at commit 64f454c, once ``signoff/pending`` was empty. Commit 64f454c
+is release 1.0; the commits after it change documents only.
+
+.. code-block:: text
+
+   SIGNOFF PASS hoolock_pse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hoolock_pse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each run compared the lock (``PASS lock``) and its figures with
+``runs/signoff.csv`` (``PASS record``).
+
+7. Open
+=======
+
+No check of the sign-off command fails on either level. The notes of the
+runs stand: one compare point of the rtl check rests on 20,000 random
+cycles; power and IR drop are estimates on typical-only macro views; the
+frozen ECO stage's detailed router ends with 354 violations of its own rules
+after its DRT-1231 retry, which the sign-off routing check and deck do not
+find. Neither level was rebuilt from synthesis in one ``make signoff``: the
+stages up to finish are run route-7's, reused by their content stamps.

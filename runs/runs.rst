@@ -16,8 +16,8 @@ with placement parasitics and ideal clocks, and hold is at the same corner.
 For runs route-1, route-2 and route-4 the figures are the sign-off command's,
 on the extracted layout with propagated clocks, and TNS is the sum of its
 setup misses. For runs route-3, skew-1, skew-2 and route-5 they are the
-flow's own. The figures of runs route-6 and route-7 are the sign-off
-command's.
+flow's own. The figures of runs route-6, route-7 and route-8 are the
+sign-off command's.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -215,6 +215,30 @@ command's.
      - 6,992.3
      - 8
      - route-7.rst, section 5
+   * - route-8
+     - 0be8cf7 RTL and back end to finish (route-7's stages), ECO of 9a95188
+     - GDS, ECO, sign-off, release run and project checks (clean checkouts)
+     - +0.0088
+     - 0
+     - +0.0035 (FF, both modes)
+     - 0
+     - 0 (sign-off deck); router 354 in the ECO
+     - 53,381
+     - 6,987.8
+     - 8
+     - route-8.rst
+   * - route-8, kit update
+     - kit ECO of b354cc1 on route-8's frozen block
+     - GDS, sign-off and release run of hoolock_pse_eco, project checks
+     - +0.0052
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0 (sign-off deck and router)
+     - 53,404
+     - 6,991.8
+     - 8
+     - route-8.rst, section 4
 
 2. Bench runs
 =============
@@ -232,5 +256,7 @@ bench-3  f1fc681  10 of 10 runs pass,    bench-3.rst
 bench-4  14579da  10 of 10 runs pass,    bench-4.rst
                   mutants 29/30, 18/20
 route-7  9ce94a6  10 of 10 runs pass,    route-7.rst, section 4
+                  mutants 29/30, 18/20
+route-8  b354cc1  10 of 10 runs pass,    route-8.rst, section 3
                   mutants 29/30, 18/20
 =======  =======  =====================  ================================

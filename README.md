@@ -13,29 +13,32 @@ with 13 SRAM macros, and the weighted pick spans pipeline stages P and Q
 (specification, section 6). The kit update is taken by ECO on the frozen
 block as the second level, `hoolock_pse_eco`.
 
-![Routed kit-update block (level hoolock_pse_eco), run route-7](runs/hoolock_pse_eco_routed.png)
+![Routed kit-update block (level hoolock_pse_eco), run route-8](runs/hoolock_pse_eco_routed.png)
 
-The block is **not signed off**, and release 1.0 is not declared. Run
-route-7 rebuilt the frozen block (`hoolock_pse`) and took the kit update on
-it by ECO (`hoolock_pse_eco`, the block that the chip takes). The kit-update
-block passed every check of the sign-off command but one: setup at SS misses
-by 8.8 ps at eight endpoints of stage S's products, which its repair read
-as met with placement estimates for the nets that it changed. Its hold,
-clocks, electrical, power grid, routing, DRC, LVS and rtl checks pass, no
-banned cell remains, and the macros, pins, outline and grid are those of
-the frozen block. Both misses are listed in `signoff/pending` with their
-attempts, and `signoff run --release` fails on each level for that reason
-alone.
+**Release 1.0** is commit 64f454c: both levels give SIGNOFF PASS under
+`signoff run --release`, on run route-8. `hoolock_pse_eco`, the kit-update
+block that the chip takes, is the kit update taken by ECO on the frozen
+block `hoolock_pse`; its macros, pins, outline and grid are the frozen
+block's, and no banned cell remains. `signoff/pending` holds no row. Later
+commits change documents only.
 
-The frozen block of run route-7 passed every check of the sign-off command
-but one, rtl included: hold at FF misses by 3.8 ps at three endpoints, the
-ring input registers `u_ring.u_node.symbol[2]` and `[3]` behind the clock
-buffer that the ECO stage gives them (listed in `signoff/pending`). Its
-stages up to finish ran at commit 0be8cf7 and its ECO stage at commit
-93ac57a, from clean checkouts with eight and seven threads. The project's own
-checks (scan shift through all nine chains, the four-state reset
-simulation, the SLVT share and the floorplan check) passed on the same
-database.
+Run route-8 closed the two misses of run route-7 at their causes. The
+frozen block's ECO stage had given two ring input registers a far-sink
+clock buffer by distance, though their clock slew was within its limit,
+and the buffer's new wire broke input hold at FF by 3.8 ps; the stage now
+buffers only registers whose extracted clock slew at TT is above 57 ps.
+The kit-update ECO had missed setup at SS by 8.8 ps, because its repair
+reads optimistic where it estimates the nets of the cells that it
+changes, and because a rerouted net can serve a sink worse; it now ends
+with threshold-voltage swaps judged on the routed block's own extraction,
+which need no routing. The stages up to finish are those of run route-7
+(commit 0be8cf7, eight threads), the frozen ECO stage ran at commit 9a95188
+and the kit-update ECO at commit b354cc1, each with eight threads, on
+stamped stages copied between clean checkouts (`runs/route-8.rst`). The
+project's own checks (scan shift through all nine chains, the four-state
+reset simulation, the SLVT share, the floorplan check, and on the kit block
+the banned cells, macros and supply wires against the frozen block) passed
+on both databases.
 
 Since the freeze, the weighted pick spans stages P and Q (specification,
 sections 6 and 10), which adds one cycle of latency (10 of 11) and widens the
@@ -44,29 +47,38 @@ are not known in advance, which the sign-off command's register matching
 needs. In the frozen outline (die 182.736 x 114.210 um) the netlist starts
 at 51.56% utilization against 54.10% at the freeze.
 
+Weaknesses that stay open, none of them a check of the sign-off command:
+the frozen ECO stage's detailed router ends with 354 violations of its own
+rules after a retry on a pin without access points (the sign-off routing
+check and DRC deck find none), the rtl check rests one of its 22,232
+compare points on 20,000 random cycles instead of a proof, and power and
+IR drop are estimates, since the macro views are typical only.
+
 ## Targets and results
 
 Each figure names the run and commit that produced it (see `runs/runs.rst`).
-Routed figures of `hoolock_pse` are the sign-off command's on run route-7
-(stages to finish at commit 0be8cf7, ECO stage at 93ac57a, sign-off at
-b5a9988), on the database of the ECO stage. Figures of `hoolock_pse_eco`
-are the sign-off command's on the kit-update ECO of that block (kit ECO at commit b5a9988 with eight threads, sign-off at baf9b46).
+Routed figures of `hoolock_pse` are the sign-off command's on run route-8
+(stages to finish at commit 0be8cf7, ECO stage at 9a95188, sign-off record
+at b354cc1), on the database of the ECO stage. Figures of `hoolock_pse_eco`
+are the sign-off command's on the kit-update ECO of that block (kit ECO at
+commit b354cc1, sign-off record at 7239a9f). The release runs of both levels
+ran at commit 64f454c.
 
 | Target | Specification | `hoolock_pse` (frozen) | `hoolock_pse_eco` (kit update) |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0120 ns (TT +0.190, FF +0.283) | -0.0088 ns at SS on 8 endpoints (pending), TT +0.198, FF +0.275 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0088 ns (TT +0.191, FF +0.283) | +0.0052 ns (TT +0.198, FF +0.275) |
 | Placed timing within about 5% | WNS >= -0.056 ns | -0.0285 ns (run place-5, commit 4c4828a) | |
-| Hold, both modes, SS TT FF | >= 0 | -0.0038 ns at FF on 3 endpoints (pending), +0.012 ns at TT, +0.031 ns at SS | +0.0070 ns at FF, +0.021 ns at TT, +0.025 ns at SS |
-| Clock-pin slew at TT | <= 60 ps | 57.7 ps, 0 of 6,825 pins over | 49.6 ps, 0 of 6,825 pins over |
-| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | core_clk 0.031 ns at SS, 0.022 at TT, 0.017 at FF | core_clk 0.031 ns at SS, 0.023 at TT, 0.018 at FF |
+| Hold, both modes, SS TT FF | >= 0 | +0.0035 ns at FF, +0.016 ns at TT, +0.031 ns at SS | +0.0081 ns at FF, +0.021 ns at TT, +0.025 ns at SS |
+| Clock-pin slew at TT | <= 60 ps | 57.7 ps, 0 of 6,825 pins over | 52.3 ps, 0 of 6,825 pins over |
+| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | core_clk 0.031 ns at SS, 0.022 at TT, 0.018 at FF | core_clk 0.031 ns at SS, 0.022 at TT, 0.018 at FF |
 | Data slew (Liberty limit) | <= 320 ps | 252 ps at SS, 0 pins over | 255 ps at SS, 0 pins over |
 | Outline and starting utilization | 1.6:1 at 54%, fixed at the freeze | die 182.736 x 114.210 um; 54.10% at the freeze (run place-3, commit a373529), 51.56% now | same outline and macros |
-| Cells | about 50,000 | 45,575 synthesised, 53,384 placed | 53,416 placed |
-| SLVT share | <= 32% of cells | 20.57% of 53,384 (project check) | 21.43% of 53,416 (project check) |
+| Cells | about 50,000 | 45,575 synthesised, 53,381 placed | 53,404 placed |
+| SLVT share | <= 32% of cells | 20.57% of 53,381 (project check) | 22.21% of 53,404 (project check) |
 | Signal layers | M1 to M7 | no signal wire above M7 | no signal wire above M7 |
 | Full scan with clock gating | 9 chains | 9 chains of 752 to 798 flops, flushed on the final netlist | the same 9 chains, flushed (project check) |
-| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the detailed router left 352 violations of its own rules in the ECO, which the deck does not find | sign-off routing, DRC and LVS pass; the detailed router ended with 0 violations |
-| RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (6,846 of 6,847 registers proved, 0 differences in 64 random runs) |
+| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the detailed router left 354 violations of its own rules in the ECO, which the deck does not find | sign-off routing, DRC and LVS pass; the detailed router ended with 0 violations |
+| RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (7 of 7 items, the same compare point on random cycles) |
 | Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS |
 | Power with the workload | reported | 81.2 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate |
 | Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) |
@@ -96,7 +108,7 @@ Verilator and Icarus Verilog. `rumur` (Debian) is needed for `make model` only.
 | `make eco` | the ECO stage, the frozen block's own repair of its last violations on the routed database |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) of the block in `HANDOFF_FROM`, by default the ECO stage's, with their check |
 | `make kit-update` | run-time copies of the kit's Liberty, layer RC and extraction rules with the kit update applied, in `build/kit_eco/kit` |
-| `make kit-eco` | the kit-update ECO on the frozen block's database, to GDS (variant `kit_eco`) |
+| `make kit-eco` | the kit-update ECO on the frozen block's database, to GDS (variant `kit_eco`): kit-start, kit-repair, kit-route, kit-swap and kit-final |
 | `make kit-eco-checks`, `make kit-eco-faults` | banned cells, macros and power grid against the frozen block, and those checks failing on planted faults |
 | `make kit-eco-signoff`, `make kit-eco-capacitance` | `signoff run` of `signoff/hoolock_pse_eco.toml`, and the extracted capacitance of one net a layer before and after the update |
 | `make checks`, `make checks-faults` | the project's own checks (scan shift, reset, SLVT share, floorplan), and their fault cases |
@@ -107,7 +119,7 @@ Verilator and Icarus Verilog. `rumur` (Debian) is needed for `make model` only.
 The specification is `doc/spec.rst`, the behaviour at the ports and
 registers `doc/interface.rst`, the block as the chip sees it
 `doc/integration.rst`, and the design review `doc/design_review.rst`.
-The flow's results repeat exactly only at a fixed thread count: run
-route-7 built the stages up to finish with eight threads, the ECO stage with
-seven and the kit-update ECO with eight, on stamped stages copied between
-clean checkouts.
+The flow's results repeat exactly only at a fixed thread count: runs
+route-7 and route-8 built the stages up to finish with eight threads, and
+run route-8 the ECO stage and the kit-update ECO with eight, on stamped
+stages copied between clean checkouts.
