@@ -342,9 +342,9 @@ and pins, so its abstract is the frozen block's.
 10. Open items
 ==============
 
-``signoff/pending`` holds no row. Both levels gave SIGNOFF PASS under
-``signoff run --release`` on run route-8 (the record of run route-8,
-section 6).
+No item is pending: ``signoff/pending`` went with its last row. Both levels
+gave SIGNOFF PASS under ``signoff run --release`` on run route-8 (the record
+of run route-8, section 6).
 
 The notes of those runs still stand. One of the rtl check's 22,232 compare
 points (``u_core.u_state_unit.q_sum_high[143]``) rests on 20,000 random

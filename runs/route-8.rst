@@ -166,7 +166,7 @@ Routing the changed nets cost 8.5 ps again, which kit-swap recovered with
 The sign-off run (``signoff run signoff/hoolock_pse_eco.toml --record -j 8``
 at commit 7239a9f) passed every check. Its only failure was the pending
 setup row of run route-7, under which nothing failed any more, and which was
-then removed; ``signoff/pending`` holds no row since commit 64f454c.
+then removed; ``signoff/pending`` went with it at commit 64f454c.
 
 .. code-block:: text
 
@@ -205,7 +205,7 @@ power, workload at TT                  81.2 mW             81.3 mW
 ``signoff run --release`` ran on both levels after the records, in the
 clean checkout of the run. The frozen level ran at commit 7239a9f, once its
 pending rows were gone, and again at commit 64f454c, and the kit-update
-level at commit 64f454c, once ``signoff/pending`` was empty. Commit 64f454c
+level at commit 64f454c, once ``signoff/pending`` was gone. Commit 64f454c
 is release 1.0; the commits after it change documents only.
 
 .. code-block:: text
@@ -216,6 +216,21 @@ is release 1.0; the commits after it change documents only.
 Each run compared the lock (``PASS lock``) and its figures with
 ``runs/signoff.csv`` (``PASS record``).
 
+``make signoff THREADS=8`` then ran in a fresh clone of commit e422aa2
+(documents only after 64f454c), with the run's stamped stages copied in: it
+found every stage of both levels current by content, wrote the clock report
+and the hand-off views of both blocks, and ran the sign-off command on both
+levels and the project's checks on both databases, in 35 minutes.
+
+.. code-block:: text
+
+   Stage synth ... eco: inputs unchanged; Stage kit-start ... kit-final: inputs unchanged
+   SIGNOFF PASS hoolock_pse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks: all passed
+   SIGNOFF PASS hoolock_pse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   kit-eco-checks: all passed
+   checks: all passed
+
 7. Open
 =======
 
@@ -224,5 +239,7 @@ runs stand: one compare point of the rtl check rests on 20,000 random
 cycles; power and IR drop are estimates on typical-only macro views; the
 frozen ECO stage's detailed router ends with 354 violations of its own rules
 after its DRT-1231 retry, which the sign-off routing check and deck do not
-find. Neither level was rebuilt from synthesis in one ``make signoff``: the
-stages up to finish are run route-7's, reused by their content stamps.
+find. Neither level was rebuilt from synthesis in this run: the stages up
+to finish are run route-7's, reused by their content stamps, and
+``make signoff`` rebuilt nothing because every stage's inputs were
+unchanged.

@@ -16,11 +16,14 @@ block as the second level, `hoolock_pse_eco`.
 ![Routed kit-update block (level hoolock_pse_eco), run route-8](runs/hoolock_pse_eco_routed.png)
 
 **Release 1.0** is commit 64f454c: both levels give SIGNOFF PASS under
-`signoff run --release`, on run route-8. `hoolock_pse_eco`, the kit-update
+`signoff run --release`, on run route-8, and again in one `make signoff`
+from a fresh clone with the run's stamped stages (every stage current by
+content, so nothing was rebuilt). `hoolock_pse_eco`, the kit-update
 block that the chip takes, is the kit update taken by ECO on the frozen
 block `hoolock_pse`; its macros, pins, outline and grid are the frozen
-block's, and no banned cell remains. `signoff/pending` holds no row. Later
-commits change documents only.
+block's, and no banned cell remains. No item is pending:
+`signoff/pending` went with its last row. Later commits change documents
+only.
 
 Run route-8 closed the two misses of run route-7 at their causes. The
 frozen block's ECO stage had given two ring input registers a far-sink
@@ -115,6 +118,7 @@ Verilator and Icarus Verilog. `rumur` (Debian) is needed for `make model` only.
 | `make signoff` | rebuild to GDS and through the ECO stage, the clock report, the hand-off views, the kit-update ECO and its views, `signoff run` of both levels and the project's checks on both databases |
 | `make model` | the Murphi models of the pipeline and the crossings |
 | `make picture` | the layout picture in `runs/` |
+| `python3 scripts/view_tables.py build/flow/handoff/eco/hoolock_pse_CORNER.lib` | the clock-tree and port figures of the hand-off views, as the integration notes give them |
 
 The specification is `doc/spec.rst`, the behaviour at the ports and
 registers `doc/interface.rst`, the block as the chip sees it
