@@ -239,7 +239,11 @@ runs stand: one compare point of the rtl check rests on 20,000 random
 cycles; power and IR drop are estimates on typical-only macro views; the
 frozen ECO stage's detailed router ends with 354 violations of its own rules
 after its DRT-1231 retry, which the sign-off routing check and deck do not
-find. Neither level was rebuilt from synthesis in this run: the stages up
+find. The flow's own clock report (``make flow-clocks-final``) times the
+path from ``sel_ready`` to the enable of ``u_core.u_output_queue.g_entry[13]``'s
+clock gate at -10.4 ps at SS, as in run route-7, where the sign-off command
+reads +21.4 ps on the same endpoint; the cause of the difference was not
+looked into. Neither level was rebuilt from synthesis in this run: the stages up
 to finish are run route-7's, reused by their content stamps, and
 ``make signoff`` rebuilt nothing because every stage's inputs were
 unchanged.
