@@ -7,18 +7,26 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(HOOLOCK_REPORT_ODB)
 
 set ::clock_tree_built 1
-read_sdc $::env(HOOLOCK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 
-# Routed layouts are read from their extraction at each corner, because one
-# read of the SPEF leaves the fast corner's hold a few ps off.
+# The constraints name the register nearest each clock's mean arrival as the
+# reference of the port budgets, so on a routed layout they are read after
+# its extraction: read before it, they took another register, and this report
+# read -10.4 ps at SS from sel_ready to a clock gate's enable where the
+# sign-off command reads +21.4 ps (run route-8). Routed layouts are read from
+# their extraction at each corner, because one read of the SPEF leaves the
+# fast corner's hold a few ps off. Placed layouts are estimated with the
+# clocks known, so the constraints come first there.
 if {[info exists ::env(HOOLOCK_REPORT_SPEF)] && $::env(HOOLOCK_REPORT_SPEF) ne ""} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(HOOLOCK_REPORT_SPEF)
   }
+  read_sdc $::env(HOOLOCK_SDC)
+  set_propagated_clock [all_clocks]
   set parasitics "extracted"
 } else {
+  read_sdc $::env(HOOLOCK_SDC)
+  set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer $::env(HOOLOCK_CLOCK_LAYER)
   estimate_parasitics -placement
   set parasitics "placement estimate"

@@ -239,11 +239,21 @@ runs stand: one compare point of the rtl check rests on 20,000 random
 cycles; power and IR drop are estimates on typical-only macro views; the
 frozen ECO stage's detailed router ends with 354 violations of its own rules
 after its DRT-1231 retry, which the sign-off routing check and deck do not
-find. The flow's own clock report (``make flow-clocks-final``) times the
-path from ``sel_ready`` to the enable of ``u_core.u_output_queue.g_entry[13]``'s
-clock gate at -10.4 ps at SS, as in run route-7, where the sign-off command
-reads +21.4 ps on the same endpoint; the cause of the difference was not
-looked into. Neither level was rebuilt from synthesis in this run: the stages up
+find. Neither level was rebuilt from synthesis in this run: the stages up
 to finish are run route-7's, reused by their content stamps, and
 ``make signoff`` rebuilt nothing because every stage's inputs were
 unchanged.
+
+The flow's own clock report (``make flow-clocks-final``) timed the path from
+``sel_ready`` to the enable of ``u_core.u_output_queue.g_entry[13]``'s clock
+gate at -10.4 ps at SS, as in run route-7, where the sign-off command reads
++21.4 ps. The constraints name the register nearest each clock's mean
+arrival as the reference of the port budgets, and the report read them
+before the extraction, so it took another register. Read after the
+extraction (``flow/report_clocks.tcl``, commit after 43fa8b7), the report
+gives setup +8.8 ps and hold +3.5 ps, the sign-off command's figures, and
+the same SRAM clock offsets and SRAM input hold as before. The ECO stage and
+the kit-update ECO scripts also read the constraints before their
+extraction, so their repairs judge port paths against a reference that can
+differ from the sign-off command's; both levels pass sign-off, and the
+scripts are left as they are, since a change would redo both ECOs.

@@ -55,10 +55,10 @@ the frozen ECO stage's detailed router ends with 354 violations of its own
 rules after a retry on a pin without access points (the sign-off routing
 check and DRC deck find none), the rtl check rests one of its 22,232
 compare points on 20,000 random cycles instead of a proof, power and IR
-drop are estimates, since the macro views are typical only, and the flow's
-own clock report reads -10.4 ps at SS from `sel_ready` to one clock gate's
-enable where the sign-off command reads +21.4 ps, a difference not yet
-looked into (`runs/route-8.rst`, section 7).
+drop are estimates, since the macro views are typical only, and the ECO
+stage and the kit-update ECO read the constraints before their extraction,
+so the register that names the port budgets' reference can differ from the
+sign-off command's while they repair (`runs/route-8.rst`, section 7).
 
 ## Targets and results
 
