@@ -250,7 +250,7 @@ gate at -10.4 ps at SS, as in run route-7, where the sign-off command reads
 +21.4 ps. The constraints name the register nearest each clock's mean
 arrival as the reference of the port budgets, and the report read them
 before the extraction, so it took another register. Read after the
-extraction (``flow/report_clocks.tcl``, commit after 43fa8b7), the report
+extraction (``flow/report_clocks.tcl``, commit 63f067a), the report
 gives setup +8.8 ps and hold +3.5 ps, the sign-off command's figures, and
 the same SRAM clock offsets and SRAM input hold as before. The ECO stage and
 the kit-update ECO scripts also read the constraints before their
