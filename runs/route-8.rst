@@ -206,7 +206,8 @@ power, workload at TT                  81.2 mW             81.3 mW
 clean checkout of the run. The frozen level ran at commit 7239a9f, once its
 pending rows were gone, and again at commit 64f454c, and the kit-update
 level at commit 64f454c, once ``signoff/pending`` was gone. Commit 64f454c
-is release 1.0; the commits after it change documents only.
+is release 1.0; the commits after it change documents and the flow's
+clock report only.
 
 .. code-block:: text
 

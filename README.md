@@ -23,7 +23,8 @@ block that the chip takes, is the kit update taken by ECO on the frozen
 block `hoolock_pse`; its macros, pins, outline and grid are the frozen
 block's, and no banned cell remains. No item is pending:
 `signoff/pending` went with its last row. Later commits change documents
-only.
+and the flow's clock report (`flow/report_clocks.tcl`), which builds
+nothing that sign-off reads.
 
 Run route-8 closed the two misses of run route-7 at their causes. The
 frozen block's ECO stage had given two ring input registers a far-sink
