@@ -85,7 +85,7 @@ export POST_GLOBAL_PLACE_TCL  = $(HOOLOCK_FLOW)/place_hook.tcl
 # edge, moved beside their second stages
 export HOOLOCK_SYNC_STAGES    = u_core_reset.meta u_ring_reset.meta
 export HOOLOCK_SCAN_CHAINS    = core_clk 8 ring_clk 1
-export HOOLOCK_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+export HOOLOCK_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # Flops behind a clock gate whose branch is delayed, or with delay buffers on
 # their own clock pins, would form runs of their own in each chain, with a
 # buffer on each link into a later clock. The tree carries no such delay.

@@ -6,6 +6,25 @@ source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_eco_repair.odb
 set block [ord::get_db_block]
 
+# The detailed route starts again from the global route's guides. A route
+# that only mends the changed nets inside the routed block stopped on pins
+# without access points (DRT-1231) on untouched flops and ended with
+# violations of the router's own rules, most of them on the tree's
+# double-spaced nets, in runs route-8 and route-9. Every signal and clock net
+# therefore loses its wires here; supply nets keep theirs.
+set cleared_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared_nets
+  }
+}
+puts "ECO: wires of $cleared_nets nets removed; detailed routing starts from the guides"
+
 source $::env(HOOLOCK_ROOT)/flow/route_layers.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -16,7 +35,8 @@ proc route_detailed {} {
 }
 
 # A pin without access points (DRT-1231) clears its net's wires, and the
-# routing runs again, at most HOOLOCK_ECO_ROUTE_RETRIES more times.
+# routing runs again, at most HOOLOCK_ECO_ROUTE_RETRIES more times. The log
+# says when this guard is taken.
 set cleared {}
 for {set attempt 0} {[catch route_detailed message]} {incr attempt} {
   if {![string match *DRT-1231* $message] || $attempt >= $::env(HOOLOCK_ECO_ROUTE_RETRIES)} {
@@ -47,7 +67,7 @@ for {set attempt 0} {[catch route_detailed message]} {incr attempt} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "ECO: wires of [$net getName] removed for pin $pin"
+    puts "ECO: retry: wires of [$net getName] removed for pin $pin"
   }
 }
 

@@ -160,9 +160,18 @@ dict for {clock count} $chain_plan {
 # Stitch
 # ------------------------------------------------------------------------------
 
-# Returns the net that a scan input port drives, past its port buffer.
-proc scan_in_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
+# Returns the net that a scan input port drives, past its port buffer. The
+# RTL reads no scan input, so the flow's port buffering leaves them bare: a
+# port without a buffer gets a new one beside it here, so that no port meets
+# the chain's first flop directly.
+proc scan_in_net {name index} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm $name]
+  set net   [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_port_$index"]
+    $port connect $net
+  }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set buffer [[lindex $loads 0] getInst]
@@ -172,7 +181,12 @@ proc scan_in_net {name} {
       }
     }
   }
-  return $net
+  if {[llength $loads] > 0} {
+    utl::error FLW 935 "Scan input $name already has loads other than a port buffer."
+  }
+  set chain_net [odb::dbNet_create $block "scan_in_net_$index"]
+  add_port_buffer $port "scan_in_buffer_$index" $net $chain_net
+  return $chain_net
 }
 
 # The RTL ties scan_out low. The tie, or the port buffer that it feeds, gives
@@ -206,7 +220,7 @@ proc drive_scan_out {name net index} {
         odb::dbInst_destroy $tie
       }
     }
-    add_scan_out_buffer $port $old $net $index
+    add_port_buffer $port "scan_out_buffer_$index" $net $old
     return
   }
   if {$tied eq "NULL"} {
@@ -237,15 +251,15 @@ proc connected_outputs {inst} {
   return 0
 }
 
-# Places a new output buffer inside the core next to the port, between the
-# chain's last flop and the port's net. Detailed placement legalises it.
-proc add_scan_out_buffer {port port_net chain_net index} {
+# Places a new port buffer inside the core next to the port, from
+# input_net to output_net. Detailed placement legalises it.
+proc add_port_buffer {port name input_net output_net} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(HOOLOCK_SCAN_OUT_BUFFER)]
+  set master [[ord::get_db] findMaster $::env(HOOLOCK_SCAN_PORT_BUFFER)]
   if {$master eq "NULL"} {
-    utl::error FLW 933 "No scan_out buffer $::env(HOOLOCK_SCAN_OUT_BUFFER)."
+    utl::error FLW 933 "No scan port buffer $::env(HOOLOCK_SCAN_PORT_BUFFER)."
   }
-  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set buffer [odb::dbInst_create $block $master $name]
   set pin  [$port getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -254,9 +268,9 @@ proc add_scan_out_buffer {port port_net chain_net index} {
   $buffer setPlacementStatus PLACED
   foreach term [$buffer getITerms] {
     if {[$term isInputSignal]} {
-      $term connect $chain_net
+      $term connect $input_net
     } elseif {[$term isOutputSignal]} {
-      $term connect $port_net
+      $term connect $output_net
     }
   }
 }
@@ -287,7 +301,7 @@ set index   0
 set entries 0
 foreach chain $chains {
   lassign $chain clock members
-  set previous [scan_in_net "scan_in\[$index\]"]
+  set previous [scan_in_net "scan_in\[$index\]" $index]
   set position 0
   set class    0
   foreach member $members {
