@@ -400,8 +400,9 @@ reason is about, so every other path between the two clocks stays timed. A
 bound is a set_max_delay with -ignore_clock_latency, and each bound has a
 set_false_path -hold on the same paths. "No hold" alone is such a
 set_false_path -hold. The endpoints are counted by ``make exception-counts``
-with OpenSTA on the frozen block of run route-8, the ECO stage's database and
-its extraction as released in 1.0 (commit 64f454c). Each exception is counted
+with OpenSTA on the frozen block, the ECO stage's database and its
+extraction, of run route-8 (release 1.0, commit 64f454c) and of run route-10
+(commit dbd8578), which give the same counts. Each exception is counted
 on its own. A path exception covers the endpoints at which a path that it
 matches ends, and the case analysis covers the endpoints that scan_en reaches.
 
@@ -477,7 +478,11 @@ location after global placement. Chains 0 to 7 hold the core registers in
 lengths that differ by at most one, and chain 8 holds the ring registers, so no
 chain crosses clocks and none ends on a synchroniser's first stage. Each
 scan_out is driven by an output buffer beside its port, because the last flop
-of a chain also drives functional logic. SDFH has only QN, so each stage
+of a chain also drives functional logic, and each scan_in drives an input
+buffer beside its port: the flow buffers the ports before the stitch, when
+the scan inputs have no load yet, so the stitch adds those buffers itself.
+Run route-9's block, stitched without them, had ``scan_in[0]`` reach a
+flop's scan input directly. SDFH has only QN, so each stage
 inverts, which a scan-shift simulation must allow for.
 Synthesis maps plain flops only, and after the swap the repairs may size the
 scan flops (SDFHx1 to SDFHx4) and change their threshold voltage. Clock gates
@@ -518,10 +523,11 @@ stage to its port on the west edge, 119 um from its second stage, where
 only a far leaf reached it (93.9 ps). Each reset synchroniser's first stage
 is placed beside its second stage after global placement, which also keeps
 the pair's metastability path short, and the raw reset's long wire is
-buffered and bounded by its path exception (section 9.1). The farthest
-register from its leaf after the tree is 36.8 um, and the worst
-clock pin on the finish stage's extraction reads 45.9 ps at TT
-against the limit of 60 ps (run route-9).
+buffered and bounded by its path exception (section 9.1). In run route-10
+the farthest register from its leaf after the finish stage is 35.8 um. On
+the finish stage's extraction at TT the worst register clock pin reads
+44.9 ps and the worst clock pin 54.3 ps, at a stage clock gate on the root
+leaf of core_clk, against the limit of 60 ps.
 
 The tree carries no delay for useful skew, because the pick over stages P
 and Q closes the U-stage loop at SS without it (run route-6).
@@ -559,8 +565,8 @@ sees more than 57 ps of slew at TT on the extraction (the limit is 60 ps) a
 BUFx4 beside it, shared with such registers within 27.5 um, so that the long
 leaf wire drives one buffer input and no clock pin, and then repairs with
 that buffer in place, because it delays the registers' clock. It added three
-such buffers in run route-8 and none in run route-9, whose tree meets
-the limit as built (section 9.3). The repair fixes slew
+such buffers in run route-8 and none in runs route-9 and route-10, whose
+tree meets the limit as built (section 9.3). The repair fixes slew
 with a margin of 20%, setup on the worst endpoint for at most 100 moves
 with a margin of 12 ps, without buffer removal, whose first move crashed the
 repair on one block, and without pin swaps, each of which reroutes a
@@ -570,24 +576,26 @@ margin of 15 ps. Only new and resized cells may move in legalisation. A
 swap between threshold voltages keeps the cell in place with its wires,
 because the flavours share one layout, and only nets whose pins changed or
 moved lose their wires. The repair's session writes the database, and a
-session of its own routes those nets, globally and then in detail, as
-kit-route does in the kit update (section 9.5). When the router stops on a
-pin without access points (DRT-1231), that pin's net loses its wires as
-well and the routing runs again, up to three times. Every such stop so far
-was on the scan input or scan enable of a flop that the ECO had not
-touched: in run route-8 that flop, its nets and every cell within 9.8 um
-were as before the ECO. The router met those pins while it mended
-violations in its second pass, which takes up routed nets again. Routed in
-the repair's session, the stage ended with 482, 352 and 354 violations of
-its own rules in runs route-6 to route-8, mostly spacing between the
-supply rails and clock nets that the ECO had not changed, which neither more
-passes nor rerouting the nets of its report removed. The sign-off deck and
-routing check found no violation in those layouts. In a session of its own
-(run route-9) the router stopped in three attempts on three other
-untouched flops, so the session is not the cause, and after the retries
-it ended with 1,159 violations, 97 of the tree's 113 nets with the
-non-default rule among the nets that they name. The stop is not yet
-avoided, so the retry stays.
+session of its own routes the block again: every signal and clock net loses
+its wires, global routing runs on the whole block, and the detailed router
+routes it from those guides, as the route stage does. Mending only the
+changed nets inside the routed block had failed in two ways. The router
+stopped on pins without access points (DRT-1231), always on the scan input
+or scan enable of a flop that the ECO had not touched (in run route-8 that
+flop, its nets and every cell within 9.8 um were as before the ECO), when
+its second pass took up routed nets around violations, and it ended with
+482, 352, 354 and 1,159 violations of its own rules in runs route-6 to
+route-9, mostly spacing between the supply rails and clock nets that the
+ECO had not changed, 97 of the tree's 113 nets with the non-default rule
+among them in run route-9. Neither more passes, rerouting the nets of its
+report nor a session of its own (run route-9) removed them. Routed again
+from the guides, run route-9's ECO block and run route-10's each ended with
+no violation and no stop, the latter in 67 minutes with eight threads.
+Routing every net again also moves wires that the repair read as extracted:
+in run route-10 hold at FF went from +15.0 ps estimated after the repair to
++7.7 ps on the final extraction, and setup from +12.8 to +13.6 ps. The
+retry on a pin without access points stays in the routing script as a
+guard, and its log says when it is taken.
 
 The changed nets are estimated from the placement, and a threshold-voltage
 swap makes its cell's nets count as changed. Estimated everywhere, the
@@ -680,7 +688,13 @@ section 9.4 does.
    a full route (25 GB). A net is routed again as a whole, and a new route
    can serve a sink worse: on the route-7 block the 39-sink net of
    place14042 came back 20 ps slower to the AND3 of the worst path, which
-   took the block from -1.0 to -8.8 ps.
+   took the block from -1.0 to -8.8 ps. kit-route ended clean on release
+   1.0's block, but on run route-10's it stopped twice on pins without
+   access points (DRT-1231) on flops that the ECO had not touched, and its
+   third attempt ended with 880 violations of its own rules, as the
+   ECO stage's routing of changed nets had done before it routed the
+   whole block again (section 9.4). kit-route still routes only the
+   changed nets.
 4. kit-swap extracts the routed block with the updated rules, in a session
    of its own, and repeats the swaps of kit-repair on that extraction. They
    need no routing. On the routed kit block of run route-7, 124 swaps in

@@ -17,7 +17,7 @@ For runs route-1, route-2 and route-4 the figures are the sign-off command's,
 on the extracted layout with propagated clocks, and TNS is the sum of its
 setup misses. For runs route-3, skew-1, skew-2 and route-5 they are the
 flow's own. The figures of run route-9 are the flow's own at the finish
-stage. The figures of runs route-6, route-7 and route-8 are the
+stage. The figures of runs route-6, route-7, route-8 and route-10 are the
 sign-off command's.
 
 .. list-table:: Runs
@@ -252,24 +252,38 @@ sign-off command's.
      - 6,996.2
      - 8
      - route-9.rst
+   * - route-10
+     - dbd8578, rebuilt from synthesis in a clean checkout
+     - GDS, ECO stage, sign-off of hoolock_pse and project checks; the kit-update ECO stopped in kit-route
+     - +0.0136
+     - 0
+     - +0.0077 (FF, both modes)
+     - 0
+     - 0 (sign-off deck and router)
+     - 53,502
+     - 7,012.1
+     - 8
+     - route-10.rst
 
 2. Bench runs
 =============
 
 The sign-off bench run below is recorded separately.
 
-=======  =======  =====================  ================================
-Run      Commit   Result                 Record
-=======  =======  =====================  ================================
-bench-1  b429139  2 of 10 runs pass      bench-1.rst
-bench-2  8060b57  10 of 10 runs pass,    bench-2.rst
-                  mutants 26/30, 18/20
-bench-3  f1fc681  10 of 10 runs pass,    bench-3.rst
-                  mutants 26/30, 18/20
-bench-4  14579da  10 of 10 runs pass,    bench-4.rst
-                  mutants 29/30, 18/20
-route-7  9ce94a6  10 of 10 runs pass,    route-7.rst, section 4
-                  mutants 29/30, 18/20
-route-8  b354cc1  10 of 10 runs pass,    route-8.rst, section 3
-                  mutants 29/30, 18/20
-=======  =======  =====================  ================================
+========  =======  =====================  ================================
+Run       Commit   Result                 Record
+========  =======  =====================  ================================
+bench-1   b429139  2 of 10 runs pass      bench-1.rst
+bench-2   8060b57  10 of 10 runs pass,    bench-2.rst
+                   mutants 26/30, 18/20
+bench-3   f1fc681  10 of 10 runs pass,    bench-3.rst
+                   mutants 26/30, 18/20
+bench-4   14579da  10 of 10 runs pass,    bench-4.rst
+                   mutants 29/30, 18/20
+route-7   9ce94a6  10 of 10 runs pass,    route-7.rst, section 4
+                   mutants 29/30, 18/20
+route-8   b354cc1  10 of 10 runs pass,    route-8.rst, section 3
+                   mutants 29/30, 18/20
+route-10  dbd8578  10 of 10 runs pass,    route-10.rst, section 6
+                   mutants 29/30, 18/20
+========  =======  =====================  ================================

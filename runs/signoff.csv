@@ -16,19 +16,19 @@ hoolock_pse,bench_reset_ring_entries,28
 hoolock_pse,bench_reset_ring_releases,24
 hoolock_pse,bench_workload_end_ns,10979.3
 hoolock_pse,bench_workload_start_ns,9867.3
-hoolock_pse,cell_area_um2,6987.76
+hoolock_pse,cell_area_um2,7012.15
 hoolock_pse,core_area_um2,19606.1
 hoolock_pse,die_area_um2,20870.3
 hoolock_pse,excepted_endpoints,8855
 hoolock_pse,exceptions,19
-hoolock_pse,hold_slack_ns,0.003498
+hoolock_pse,hold_slack_ns,0.007692
 hoolock_pse,max_delays_ns,15.111
 hoolock_pse,period_ns,1.111
-hoolock_pse,power_mw,81.2256
-hoolock_pse,setup_slack_ns,0.008796
+hoolock_pse,power_mw,81.2638
+hoolock_pse,setup_slack_ns,0.013616
 hoolock_pse,synth_cells,45575
 hoolock_pse,timed_endpoints,37359
-hoolock_pse,wire_length_um,345732
+hoolock_pse,wire_length_um,343090
 hoolock_pse_eco,bench_cycles,10454
 hoolock_pse_eco,bench_gap_checks,1583
 hoolock_pse_eco,bench_group_checks,295

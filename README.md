@@ -44,26 +44,28 @@ the banned cells, macros and supply wires against the frozen block) passed
 on both databases.
 
 **Release 1.1 is in preparation** and not declared. Commits after
-release 1.0 fix the findings of a hand-off review: the clock tree now meets
-the clock-pin slew limit as built, the ECO stage routes in a session of its
-own, both ECOs read the constraints after their extraction, the interface
-document holds everything seen at the ports and registers, the
-specification counts each path exception on the released block, and the
-bench compares every stored path word with its model. Development run
-route-9 (commit ca386c2, eight threads; synthesis and floorplan of run
-route-8, every later stage rebuilt) measured the changes: the worst clock
-pin on the finish stage's extraction is 45.9 ps at TT against 93.9 ps in
-run route-8, so the ECO stage's far-sink guard added no buffer, and
-the ECO stage's router, now in a session of its own, still stopped on
-pins without access points on untouched flops, in three attempts, and
-ended with 1,159 violations of its own rules, mostly on the nets with the
-tree's non-default rule. Its frozen block read setup +15.0 ps at SS and
-hold +12.7 ps at FF at sign-off but failed one item: the scan stitch
-buffers no scan-in port, and `scan_in[0]` reached a flop directly; in
-release 1.0 an ECO hold buffer had happened to stand there
-(`runs/route-9.rst`). Release 1.1 needs one `make signoff`
-from a clean checkout rebuilt from synthesis, which has not been run. The
-table below keeps release 1.0's figures.
+release 1.0 fix the findings of a hand-off review: the clock tree meets
+the clock-pin slew limit as built, the ECO stage routes its block again
+from the global route's guides, the scan stitch buffers every scan input
+port, both ECOs read the constraints after their extraction, the
+interface document holds everything seen at the ports and registers, the
+specification counts each path exception on the signed-off block, and the
+bench compares every stored path word with its model. Run route-10
+(`make signoff THREADS=8` in a fresh clone of commit dbd8578, rebuilt from
+synthesis) built the frozen block `hoolock_pse` with those changes, and
+the sign-off command gave it SIGNOFF PASS (third column below): the
+worst clock pin on the finish stage's extraction read 54.3 ps at TT
+(93.9 ps in release 1.0), so the ECO stage's far-sink guard added no
+buffer, and the ECO stage's detailed route ended with 0 violations and no
+stop on a pin without access points (release 1.0: a retry, then 354
+violations of the router's own rules). In the same run the kit-update
+ECO's kit-route, which still routes only the changed nets inside the
+routed block, stopped twice on pins without access points on untouched
+flops and ended its third attempt with 880 violations of its own rules;
+the kit level's sign-off is not recorded (`runs/route-10.rst`). Release
+1.1 needs kit-route changed as the ECO stage was, and one `make signoff`
+from a clean checkout rebuilt from synthesis with both levels at SIGNOFF
+PASS. The first two columns below keep release 1.0's figures.
 
 Since the freeze, the weighted pick spans stages P and Q (specification,
 sections 6 and 10), which adds one cycle of latency (10 of 11) and widens the
@@ -73,18 +75,18 @@ needs. In the frozen outline (die 182.736 x 114.210 um) the netlist starts
 at 51.56% utilization against 54.10% at the freeze.
 
 Weaknesses that stay open, none of them a check of the sign-off command:
-the frozen ECO stage's detailed router stops on pins without access
-points (DRT-1231) on flops that the ECO did not touch and needs its retry,
-after which it ended with 354 violations of its own rules in release 1.0
-(the sign-off routing check and DRC deck find none); routing in a session
-of its own did not avoid the stop in run route-9, where the retries ended
-with 1,159. The rtl check rests one
-of its 22,232 compare points on 20,000 random cycles instead of a proof,
-and power and IR drop are estimates, since the macro views are typical
-only. With the constraints read after the extraction, kit-repair ended at
--2.0 ps on release 1.0's frozen block instead of +0.55 ps, and the whole
-kit-update ECO has not been run with that order (`runs/route-9.rst`,
-section 7).
+the kit-update ECO's kit-route stops on pins without access points
+(DRT-1231) on flops that the ECO did not touch and needs its retry, after
+which it ended with 880 violations of its own rules in run route-10
+(release 1.0's kit-route had ended clean); the frozen
+block's ECO stage no longer does, since it routes every net again. The
+rtl check rests one of its 22,232 compare points on 20,000 random cycles
+instead of a proof, and power and IR drop are estimates, since the macro
+views are typical only. With every net routed again, the ECO stage's
+hold at FF fell from +15.0 ps estimated after its repair to +7.7 ps on the
+final extraction in run route-10. The kit-update ECO with the constraints
+read after its extraction ended kit-repair at +7.0 ps at SS (estimates)
+in run route-10; its sign-off there is not recorded.
 
 ## Targets and results
 
@@ -94,31 +96,33 @@ Routed figures of `hoolock_pse` are the sign-off command's on run route-8
 at b354cc1), on the database of the ECO stage. Figures of `hoolock_pse_eco`
 are the sign-off command's on the kit-update ECO of that block (kit ECO at
 commit b354cc1, sign-off record at 7239a9f). The release runs of both levels
-ran at commit 64f454c.
+ran at commit 64f454c. The third column gives the sign-off command's figures
+on run route-10's frozen block (commit dbd8578, eight threads, rebuilt from
+synthesis; `signoff run --record` at that commit), which is not released.
 
-| Target | Specification | `hoolock_pse` (frozen) | `hoolock_pse_eco` (kit update) |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0088 ns (TT +0.191, FF +0.283) | +0.0052 ns (TT +0.198, FF +0.275) |
-| Placed timing within about 5% | WNS >= -0.056 ns | -0.0285 ns (run place-5, commit 4c4828a) | |
-| Hold, both modes, SS TT FF | >= 0 | +0.0035 ns at FF, +0.016 ns at TT, +0.031 ns at SS | +0.0081 ns at FF, +0.021 ns at TT, +0.025 ns at SS |
-| Clock-pin slew at TT | <= 60 ps | 57.7 ps, 0 of 6,825 pins over | 52.3 ps, 0 of 6,825 pins over |
-| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | core_clk 0.031 ns at SS, 0.022 at TT, 0.018 at FF | core_clk 0.031 ns at SS, 0.022 at TT, 0.018 at FF |
-| Data slew (Liberty limit) | <= 320 ps | 252 ps at SS, 0 pins over | 255 ps at SS, 0 pins over |
-| Outline and starting utilization | 1.6:1 at 54%, fixed at the freeze | die 182.736 x 114.210 um; 54.10% at the freeze (run place-3, commit a373529), 51.56% now | same outline and macros |
-| Cells | about 50,000 | 45,575 synthesised, 53,381 placed | 53,404 placed |
-| SLVT share | <= 32% of cells | 20.57% of 53,381 (project check) | 22.21% of 53,404 (project check) |
-| Signal layers | M1 to M7 | no signal wire above M7 | no signal wire above M7 |
-| Full scan with clock gating | 9 chains | 9 chains of 752 to 798 flops, flushed on the final netlist | the same 9 chains, flushed (project check) |
-| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the detailed router left 354 violations of its own rules in the ECO, which the deck does not find | sign-off routing, DRC and LVS pass; the detailed router ended with 0 violations |
-| RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (7 of 7 items, the same compare point on random cycles) |
-| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS |
-| Power with the workload | reported | 81.2 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate |
-| Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) |
-| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | |
-| Latency | <= 11 cycles | 10 cycles, asserted on 88 isolated descriptors | |
-| Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | |
-| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in run record bench-4) | |
+| Target | Specification | `hoolock_pse` (frozen) | `hoolock_pse_eco` (kit update) | `hoolock_pse`, run route-10 (release 1.1 candidate) |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0088 ns (TT +0.191, FF +0.283) | +0.0052 ns (TT +0.198, FF +0.275) | +0.0136 ns (TT +0.191, FF +0.267) |
+| Placed timing within about 5% | WNS >= -0.056 ns | -0.0285 ns (run place-5, commit 4c4828a) | | |
+| Hold, both modes, SS TT FF | >= 0 | +0.0035 ns at FF, +0.016 ns at TT, +0.031 ns at SS | +0.0081 ns at FF, +0.021 ns at TT, +0.025 ns at SS | +0.0077 ns at FF, +0.017 ns at TT, +0.023 ns at SS |
+| Clock-pin slew at TT | <= 60 ps | 57.7 ps, 0 of 6,825 pins over | 52.3 ps, 0 of 6,825 pins over | 40.9 ps, 0 of 6,825 pins over |
+| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | core_clk 0.031 ns at SS, 0.022 at TT, 0.018 at FF | core_clk 0.031 ns at SS, 0.022 at TT, 0.018 at FF | core_clk 0.036 ns at SS, 0.025 at TT, 0.019 at FF |
+| Data slew (Liberty limit) | <= 320 ps | 252 ps at SS, 0 pins over | 255 ps at SS, 0 pins over | 274 ps at SS, 0 pins over |
+| Outline and starting utilization | 1.6:1 at 54%, fixed at the freeze | die 182.736 x 114.210 um; 54.10% at the freeze (run place-3, commit a373529), 51.56% now | same outline and macros | same outline and macros |
+| Cells | about 50,000 | 45,575 synthesised, 53,381 placed | 53,404 placed | 45,575 synthesised, 53,502 placed |
+| SLVT share | <= 32% of cells | 20.57% of 53,381 (project check) | 22.21% of 53,404 (project check) | 20.90% of 53,502 (project check) |
+| Signal layers | M1 to M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
+| Full scan with clock gating | 9 chains | 9 chains of 752 to 798 flops, flushed on the final netlist | the same 9 chains, flushed (project check) | 9 chains of 752 to 798 flops, each scan input and output port buffered |
+| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the detailed router left 354 violations of its own rules in the ECO, which the deck does not find | sign-off routing, DRC and LVS pass; the detailed router ended with 0 violations | sign-off routing, DRC and LVS pass; the ECO stage's detailed router ended with 0 violations |
+| RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (7 of 7 items, the same compare point on random cycles) | passes (7 of 7 items; the same compare point on random cycles) |
+| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS |
+| Power with the workload | reported | 81.2 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate | 81.3 mW, estimate (macros 76.7 mW) |
+| Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) | kit-update ECO's sign-off not recorded (text above) |
+| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | | 1,000 |
+| Latency | <= 11 cycles | 10 cycles, asserted on 88 isolated descriptors | | 10 cycles |
+| Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | | 10 of 10 runs pass, and on the netlist (gatesim) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | | 99.7% of lines, 97.9% of branches |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in run record bench-4) | | 29 of 30, 18 of 20 |
 
 
 ## Use
