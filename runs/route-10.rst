@@ -18,9 +18,10 @@ kit-route took three attempts and ended with 880 violations of its own
 rules (section 5). While the run went on, the frozen block was signed off
 from the same build in a second checkout of the same commit (section 6),
 and the project's checks ran on it from the main checkout. This record
-was written when the run had reached kit-swap, 5 h 3 min from its start;
-the kit level's later stages, the target's sign-off of both levels and its
-project checks are not recorded here.
+was written when the run had reached kit-final, 5 h 6 min from its start,
+and the run was then stopped: the kit level's final report, views and
+sign-off, and the target's sign-off of both levels and its project checks,
+are not recorded here.
 
 Commit dbd8578 adds two changes to the flow of run route-9: the scan stitch
 gives each scan input port a buffer of its own, and the ECO stage's routing
@@ -146,8 +147,10 @@ the ECO stage did before this run, and it met the same failure:
 Both pins belong to flops that the ECO did not touch. Release 1.0's
 kit-route, on another block, had ended clean; in this run it behaves as the
 ECO stage did in run route-9, whose fourth attempt stayed at 1,159
-violations from its 6th to its 64th pass. The run went on to kit-swap with
-the 880 violations in the routed kit block. The fix is the one that closed the ECO stage: route the
+violations from its 6th to its 64th pass. The run went on with the 880
+violations in the routed kit block. kit-swap read the routed kit block's
+extraction at setup +7.9 ps at SS and hold +4.2 ps, with no endpoint below
+its 5 ps trigger, and swapped nothing. The fix is the one that closed the ECO stage: route the
 kit block again from the global route's guides. A probe of that change on this
 run's kit-repair database (53,790 nets' wires removed) reached 15,701 and
 2,494 violations in its first two passes and was stopped after 63 minutes,

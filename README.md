@@ -62,7 +62,9 @@ violations of the router's own rules). In the same run the kit-update
 ECO's kit-route, which still routes only the changed nets inside the
 routed block, stopped twice on pins without access points on untouched
 flops and ended its third attempt with 880 violations of its own rules;
-the kit level's sign-off is not recorded (`runs/route-10.rst`). Release
+kit-swap then read setup +7.9 ps and hold +4.2 ps on the routed kit
+block's extraction, and the run was stopped before the kit level's
+sign-off (`runs/route-10.rst`). Release
 1.1 needs kit-route changed as the ECO stage was, and one `make signoff`
 from a clean checkout rebuilt from synthesis with both levels at SIGNOFF
 PASS. The first two columns below keep release 1.0's figures.
