@@ -17,11 +17,13 @@ hand-off views (3 h 7 min from the start), then the kit-update ECO, whose
 kit-route took three attempts and ended with 880 violations of its own
 rules (section 5). While the run went on, the frozen block was signed off
 from the same build in a second checkout of the same commit (section 6),
-and the project's checks ran on it from the main checkout. This record
-was written when the run had reached kit-final, 5 h 6 min from its start,
-and the run was then stopped: the kit level's final report, views and
-sign-off, and the target's sign-off of both levels and its project checks,
-are not recorded here.
+and the project's checks ran on it from the main checkout. The run went on
+through kit-final and the kit block's hand-off views, and was stopped when
+its own sign-off of the frozen level began, 5 h 19 min from its start, so
+that the kit level could be signed off within the session from the second
+checkout (section 5). The target's own sign-off of both levels and its
+project checks on the kit database did not run; ``make kit-eco-checks``
+ran from the second checkout.
 
 Commit dbd8578 adds two changes to the flow of run route-9: the scan stitch
 gives each scan input port a buffer of its own, and the ECO stage's routing
@@ -150,7 +152,27 @@ ECO stage did in run route-9, whose fourth attempt stayed at 1,159
 violations from its 6th to its 64th pass. The run went on with the 880
 violations in the routed kit block. kit-swap read the routed kit block's
 extraction at setup +7.9 ps at SS and hold +4.2 ps, with no endpoint below
-its 5 ps trigger, and swapped nothing. The fix is the one that closed the ECO stage: route the
+its 5 ps trigger, and swapped nothing. kit-final's report read the same.
+
+``signoff run signoff/hoolock_pse_eco.toml -j 14`` on the run's build (second
+clone of dbd8578, not recorded):
+
+.. code-block:: text
+
+   SIGNOFF PASS hoolock_pse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   setup at SS +0.007897 ns (TT +0.179, FF +0.257), hold at FF +0.004206 ns (TT +0.014, SS +0.025)
+   clock-pin slew at TT 42.1 ps; port skew core_clk 0.037, 0.026, 0.019 ns; data slew at SS 254 ps
+   IR drop 1.30% VDD, 1.60% VSS; power 81.3 mW; 53,586 placed cells, 7,020.1 um2
+   frozen 9 of 9; routing: 0 violations, 0 shorts, 0 opens of 54,070 nets; drc and lvs pass
+   record: 32 of 32 figures within 2% of release 1.0's kit rows
+
+   make kit-eco-checks: no banned cell among 124,406 instances, 13 macros and
+   112,012 supply wires and vias as frozen, SLVT 21.01% of 53,586 cells
+
+So the kit-update ECO with the constraints read after its extraction
+closes timing on a block rebuilt from synthesis, which run route-9 had left
+open. The sign-off routing check and deck do not find the 880 violations
+that kit-route's router reports. The fix is the one that closed the ECO stage: route the
 kit block again from the global route's guides. A probe of that change on this
 run's kit-repair database (53,790 nets' wires removed) reached 15,701 and
 2,494 violations in its first two passes and was stopped after 63 minutes,
@@ -204,8 +226,10 @@ views passed their check; the integration notes take their figures.
 7. Open
 =======
 
-Release 1.1 is not declared: this record does not hold the kit level's
-sign-off or the end of ``make signoff``.
+Release 1.1 is not declared. Both levels of this run give SIGNOFF PASS,
+but the kit-update block, the one that the chip takes, carries 880
+violations of the detailed router's own rules, where release 1.0's had
+none, and ``make signoff`` itself did not run to its end.
 
 * kit-route of the kit-update ECO stops on pins without access points
   (DRT-1231) on untouched flops and ended with 880 violations of its own

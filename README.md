@@ -62,12 +62,15 @@ violations of the router's own rules). In the same run the kit-update
 ECO's kit-route, which still routes only the changed nets inside the
 routed block, stopped twice on pins without access points on untouched
 flops and ended its third attempt with 880 violations of its own rules;
-kit-swap then read setup +7.9 ps and hold +4.2 ps on the routed kit
-block's extraction, and the run was stopped before the kit level's
-sign-off (`runs/route-10.rst`). Release
-1.1 needs kit-route changed as the ECO stage was, and one `make signoff`
-from a clean checkout rebuilt from synthesis with both levels at SIGNOFF
-PASS. The first two columns below keep release 1.0's figures.
+the kit level still gave SIGNOFF PASS from the same build (setup
++7.9 ps at SS, hold +4.2 ps at FF, clock slew 42.1 ps, no banned cell),
+since the sign-off routing check and deck do not find those violations
+(`runs/route-10.rst`). Release 1.1 is not declared, because the kit-update
+block that the chip takes would carry router violations that release
+1.0's did not, and `make signoff` was stopped before its own sign-off to
+fit the session. Release 1.1 needs kit-route changed as the ECO stage
+was, and one `make signoff` from a clean checkout rebuilt from synthesis
+with both levels at SIGNOFF PASS. The first two columns below keep release 1.0's figures.
 
 Since the freeze, the weighted pick spans stages P and Q (specification,
 sections 6 and 10), which adds one cycle of latency (10 of 11) and widens the
@@ -87,8 +90,8 @@ instead of a proof, and power and IR drop are estimates, since the macro
 views are typical only. With every net routed again, the ECO stage's
 hold at FF fell from +15.0 ps estimated after its repair to +7.7 ps on the
 final extraction in run route-10. The kit-update ECO with the constraints
-read after its extraction ended kit-repair at +7.0 ps at SS (estimates)
-in run route-10; its sign-off there is not recorded.
+read after its extraction closed timing on run route-10's kit block
+(+7.9 ps at SS, +4.2 ps hold at FF).
 
 ## Targets and results
 
@@ -119,7 +122,7 @@ synthesis; `signoff run --record` at that commit), which is not released.
 | RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (7 of 7 items, the same compare point on random cycles) | passes (7 of 7 items; the same compare point on random cycles) |
 | Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS |
 | Power with the workload | reported | 81.2 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate | 81.3 mW, estimate (macros 76.7 mW) |
-| Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) | kit-update ECO's sign-off not recorded (text above) |
+| Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) | kit-update block: SIGNOFF PASS, but kit-route left 880 router violations (text above) |
 | Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | | 1,000 |
 | Latency | <= 11 cycles | 10 cycles, asserted on 88 isolated descriptors | | 10 cycles |
 | Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | | 10 of 10 runs pass, and on the netlist (gatesim) |
