@@ -683,18 +683,20 @@ section 9.4 does.
    keeps the cell's layout and its wires, so the extraction stays exact
    for it. Only new and resized cells are legalised, and nets whose pins
    changed or moved lose their wires.
-3. kit-route routes those nets. Every other net keeps its wires, but the
-   detailed router reads the whole block and needs about as much memory as
-   a full route (25 GB). A net is routed again as a whole, and a new route
-   can serve a sink worse: on the route-7 block the 39-sink net of
-   place14042 came back 20 ps slower to the AND3 of the worst path, which
-   took the block from -1.0 to -8.8 ps. kit-route ended clean on release
-   1.0's block, but on run route-10's it stopped twice on pins without
-   access points (DRT-1231) on flops that the ECO had not touched, and its
-   third attempt ended with 880 violations of its own rules, as the
-   ECO stage's routing of changed nets had done before it routed the
-   whole block again (section 9.4). kit-route still routes only the
-   changed nets.
+3. kit-route routes the block again from the global route's guides, as
+   the ECO stage does (section 9.4): every signal and clock net loses its
+   wires, and the supply nets keep theirs. The detailed router reads the
+   whole block and needs about 20 GB. Routing only the changed nets
+   inside the routed block had ended clean on release 1.0's block, but on
+   run route-10's it stopped twice on pins without access points
+   (DRT-1231) on flops that the ECO had not touched, and its third
+   attempt ended with 880 violations of its own rules. A rerouted net can
+   also serve a sink worse than before (on the route-7 block the 39-sink
+   net of place14042 came back 20 ps slower to the AND3 of the worst
+   path), which is why kit-swap repairs on the routed block's extraction.
+   A pin without access points still clears its net's wires and the
+   routing runs again, at most HOOLOCK_ECO_ROUTE_RETRIES more times, and
+   the log says when this guard is taken.
 4. kit-swap extracts the routed block with the updated rules, in a session
    of its own, and repeats the swaps of kit-repair on that extraction. They
    need no routing. On the routed kit block of run route-7, 124 swaps in

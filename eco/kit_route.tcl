@@ -1,12 +1,27 @@
 # ==============================================================================
-# kit_route.tcl : routing of the nets that the kit ECO changed
+# kit_route.tcl : detailed routing of the kit-ECO block from its guides
 # ==============================================================================
 
-# The repaired database keeps the wires of every net whose pins stayed as
-# they were, so only the changed nets are routed. The router still reads the
-# whole block, which takes as much memory as a full detailed route.
+# The block is routed again from the global route's guides, as the flow's
+# ECO stage does (flow/eco_route.tcl). Routing only the changed nets inside
+# the routed block stopped on pins without access points (DRT-1231) on
+# untouched flops, in the flow's ECO and, in run route-10, here. Every
+# signal and clock net loses its wires; supply nets keep theirs.
 read_db $::env(RESULTS_DIR)/6_kit_repair.odb
 set block [ord::get_db_block]
+
+set cleared_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared_nets
+  }
+}
+puts "Kit ECO: wires of $cleared_nets nets removed; detailed routing starts from the guides"
 
 source $::env(HOOLOCK_ROOT)/flow/route_layers.tcl
 pin_access
@@ -17,9 +32,9 @@ proc route_detailed {} {
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 }
 
-# The router can stop on a pin of an untouched net that lost its access
-# points beside the new cells (DRT-1231). As in the flow's ECO, those pins'
-# nets lose their wires and the routing runs again.
+# A pin without access points (DRT-1231) clears its net's wires, and the
+# routing runs again, at most HOOLOCK_ECO_ROUTE_RETRIES more times. The log
+# says when this guard is taken.
 set cleared {}
 for {set attempt 0} {[catch route_detailed message]} {incr attempt} {
   if {![string match *DRT-1231* $message] || $attempt >= $::env(HOOLOCK_ECO_ROUTE_RETRIES)} {
@@ -50,7 +65,7 @@ for {set attempt 0} {[catch route_detailed message]} {incr attempt} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "Kit ECO: wires of [$net getName] removed for pin $pin"
+    puts "Kit ECO: retry: wires of [$net getName] removed for pin $pin"
   }
 }
 

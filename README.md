@@ -59,7 +59,7 @@ worst clock pin on the finish stage's extraction read 54.3 ps at TT
 buffer, and the ECO stage's detailed route ended with 0 violations and no
 stop on a pin without access points (release 1.0: a retry, then 354
 violations of the router's own rules). In the same run the kit-update
-ECO's kit-route, which still routes only the changed nets inside the
+ECO's kit-route, which then routed only the changed nets inside the
 routed block, stopped twice on pins without access points on untouched
 flops and ended its third attempt with 880 violations of its own rules;
 the kit level still gave SIGNOFF PASS from the same build (setup
@@ -68,9 +68,10 @@ since the sign-off routing check and deck do not find those violations
 (`runs/route-10.rst`). Release 1.1 is not declared, because the kit-update
 block that the chip takes would carry router violations that release
 1.0's did not, and `make signoff` was stopped before its own sign-off to
-fit the session. Release 1.1 needs kit-route changed as the ECO stage
-was, and one `make signoff` from a clean checkout rebuilt from synthesis
-with both levels at SIGNOFF PASS. The first two columns below keep release 1.0's figures.
+fit the session. kit-route now routes the kit block again from the
+global route's guides, as the ECO stage does; release 1.1 needs one
+`make signoff` from a clean checkout rebuilt from synthesis with both
+levels at SIGNOFF PASS. The first two columns below keep release 1.0's figures.
 
 Since the freeze, the weighted pick spans stages P and Q (specification,
 sections 6 and 10), which adds one cycle of latency (10 of 11) and widens the
@@ -80,11 +81,12 @@ needs. In the frozen outline (die 182.736 x 114.210 um) the netlist starts
 at 51.56% utilization against 54.10% at the freeze.
 
 Weaknesses that stay open, none of them a check of the sign-off command:
-the kit-update ECO's kit-route stops on pins without access points
-(DRT-1231) on flops that the ECO did not touch and needs its retry, after
-which it ended with 880 violations of its own rules in run route-10
-(release 1.0's kit-route had ended clean); the frozen
-block's ECO stage no longer does, since it routes every net again. The
+in run route-10 the kit-update ECO's kit-route, which then routed only
+the changed nets, stopped on pins without access points (DRT-1231) on
+flops that the ECO did not touch and ended with 880 violations of its own
+rules (release 1.0's kit-route had ended clean); it now routes every
+net again from the guides, as the ECO stage does, and no run of that
+change has reached its end yet. The
 rtl check rests one of its 22,232 compare points on 20,000 random cycles
 instead of a proof, and power and IR drop are estimates, since the macro
 views are typical only. With every net routed again, the ECO stage's
