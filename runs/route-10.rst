@@ -1,5 +1,5 @@
 .. ============================================================================
-.. route-10.rst : release 1.1 run, rebuilt from synthesis; the frozen level signed off
+.. route-10.rst : release 1.1 candidate, rebuilt from synthesis; both levels signed off
 .. ============================================================================
 
 ==========================================================================
@@ -245,3 +245,57 @@ none, and ``make signoff`` itself did not run to its end.
   run shows what that rebuild gives for ``hoolock_pse``.
 * As before, one compare point of the rtl check rests on 20,000 random
   cycles, and power and IR drop are estimates on typical-only macro views.
+
+8. kit-route from the guides
+============================
+
+Commit 16cb6c8 changes kit-route as the ECO stage was changed: it removes
+the wires of every signal and clock net and routes the kit block again
+from the global route's guides. It was tried on this run's build: a clean
+checkout of 16cb6c8 took copies of this run's stage databases and stamps,
+and ``make kit-eco KIT_ECO_THREADS=8`` found the stages up to kit-repair
+unchanged and ran kit-route, kit-swap and kit-final (the router beside a
+release run's router, eight threads each):
+
+.. code-block:: text
+
+   kit-route, wires of 53,790 nets removed  15,701, 2,494, 1,620, 51, 9, 9, 0 violations
+                                            (61 min 26 s, peak 19.6 GB)
+   DRT-1231 retries                         none
+   kit-route's extraction at SS             setup -20.40 ps (g_bank[1] wdata_in[38]), hold at FF +5.02 ps
+   kit-swap round 1                         19 endpoints below 5 ps, 137 cells swapped
+   kit-swap round 2                         setup +4.72 ps, 1 endpoint below 5 ps, 7 cells swapped
+   kit-swap round 3                         setup +5.33 ps, nothing to swap
+
+================================  ==========================  ==========================
+kit-route                         Changed nets (section 5)    Every net from the guides
+================================  ==========================  ==========================
+nets routed                       216 changed nets            every net (53,790)
+stops on pins without access      2 (retries)                 0
+violations at the end             880                         0
+kit-swap                          0 swaps, setup +7.9 ps      144 swaps, setup +5.3 ps
+================================  ==========================  ==========================
+
+Routing every net again moved setup at SS from +7.0 ps, estimated after
+kit-repair, to -20.40 ps on the extraction, which kit-swap's swaps
+recovered. ``make kit-eco-signoff KIT_ECO_THREADS=6`` on that build (not
+recorded) and ``make kit-eco-checks``:
+
+.. code-block:: text
+
+   SIGNOFF PASS hoolock_pse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   setup at SS +0.005329 ns (TT +0.183, FF +0.263), last_eligible to u_candidate_path[21]
+   hold at FF +0.005021 ns (TT +0.016, SS +0.029), q_cat[53] to u_cat[53]
+   clock-pin slew at TT 54.6 ps (last_fill), 0 of 6,825 pins over
+   port skew core_clk 0.032, 0.023, 0.018 ns at SS, TT, FF; ring_clk 0.027 ns at SS
+   data slew at SS 273 ps; IR drop 1.30% VDD, 1.60% VSS; power 81.3 mW
+   routing: 0 violations, 0 shorts, 0 opens of 54,070 signal nets; drc and lvs pass
+   frozen 9 of 9; record 32 of 32 within 2%; cell area 7,020.1 um2
+
+   make kit-eco-checks: no banned cell among 124,406 instances, 13 macros
+   and 112,012 supply wires and vias as frozen, SLVT 21.28% of 53,586 cells
+
+The clock pins' worst slew rose from 42.1 ps (section 5) to 54.6 ps, since
+the clock nets are routed again under the raised wire capacitance; it
+stays inside its limit. The release run rebuilds both levels with this
+change from synthesis.

@@ -264,6 +264,18 @@ sign-off command's.
      - 7,012.1
      - 8
      - route-10.rst
+   * - route-10, kit update
+     - kit-route, kit-swap and kit-final of 16cb6c8 on route-10's kit-repair database
+     - GDS and sign-off of hoolock_pse_eco (not recorded), project kit checks
+     - +0.0053
+     - 0
+     - +0.0050 (FF, both modes)
+     - 0
+     - 0 (sign-off deck and router)
+     - 53,586
+     - 7,020.1
+     - 8
+     - route-10.rst, section 8
 
 2. Bench runs
 =============

@@ -85,8 +85,12 @@ in run route-10 the kit-update ECO's kit-route, which then routed only
 the changed nets, stopped on pins without access points (DRT-1231) on
 flops that the ECO did not touch and ended with 880 violations of its own
 rules (release 1.0's kit-route had ended clean); it now routes every
-net again from the guides, as the ECO stage does, and no run of that
-change has reached its end yet. The
+net again from the guides, as the ECO stage does, and on run route-10's
+kit-repair database that ended with 0 violations and no stop, and the
+kit level then gave SIGNOFF PASS (setup +5.3 ps at SS, hold +5.0 ps at
+FF; `runs/route-10.rst`, section 8). That routing took setup at SS from
++7.0 ps, estimated after kit-repair, to -20.4 ps on its extraction, which
+kit-swap's threshold-voltage swaps recovered. The
 rtl check rests one of its 22,232 compare points on 20,000 random cycles
 instead of a proof, and power and IR drop are estimates, since the macro
 views are typical only. With every net routed again, the ECO stage's
