@@ -14,11 +14,13 @@ both 400G ports. It is a hardened ASAP7 block, ``hoolock_pse``, with 13 fakeram
 macros inside, two unrelated clocks and full scan. Its behaviour at the ports
 and registers is given in *Hoolock-PSE path selector: interface*.
 
-Run route-8 is the routed block of the current RTL, with the pick over
-stages P and Q. Its stages up to finish were built at commit 0be8cf7 with
-eight threads, and its ECO stage at commit 9a95188 with eight. Its figures
-and hand-off views are given below, and every figure names the run it comes
-from. The frozen block gave SIGNOFF PASS in its release run (section 10).
+Run route-11 is the routed block of release 1.1: one ``make signoff`` with
+eight threads in a clean checkout of commit 16cb6c8, rebuilt from synthesis.
+Its frozen block is the same, byte for byte, as that of run route-10 (commit
+dbd8578, eight threads), since the commits between them change only the
+kit-update ECO's routing and documents. Its figures and hand-off views are
+given below, and every figure names the run it comes from. Both blocks gave
+SIGNOFF PASS in that run (section 10).
 
 2. Hand-off views
 =================
@@ -62,7 +64,7 @@ the register nearest that mean with ``-reference_pin``.
 The target then checks the Liberty views against the netlist, the abstract
 and each other, and fails on a missing pin or arc, a value out of range, or
 a clock-to-output or insertion delay that does not fall from SS to TT to FF.
-The views of run route-8 passed every check, on both blocks.
+The views of run route-11 passed every check, on both blocks.
 
 The variables below select the block.
 
@@ -93,7 +95,7 @@ Supply layers  M8 and M9, with the block's supply pins on M9
 =============  =============================================
 
 The 367 signal pins are placed by edge as given below, in the order of
-*Hoolock-PSE path selector: pin order*. Run route-8 found every pin on its
+*Hoolock-PSE path selector: pin order*. Run route-11 found every pin on its
 edge and in that order.
 
 =======  ====================================================  =====  ======
@@ -123,14 +125,14 @@ The block is held to 2% static drop on each rail of its own, from its M9
 straps to the cells, at the power of the sustained workload. It is measured
 with the supply applied along every M9 strap. The chip's drop down to those
 straps adds to it, so the chip's budget at the straps is its total less the
-block's share. The table gives the figures of run route-8.
+block's share. The table gives the figures of run route-11.
 
 =====================  =====================  ==========================
 Figure                 Value                  Note
 =====================  =====================  ==========================
 Drop, VDD              1.30%                  limit 2%
 Drop, VSS              1.60%                  limit 2%
-Power, workload at TT  81.2 mW                estimate, macros 76.7 mW
+Power, workload at TT  81.3 mW                estimate, macros 76.7 mW
 =====================  =====================  ==========================
 
 The power is an estimate, because the macro views are typical only and the
@@ -153,7 +155,7 @@ ring_clk  west    4.0 ns (250 MHz)     10 ns       120 ps       8 ps
 ========  ======  ===================  ==========  ===========  ===========
 
 The insertion delay from the clock pin is given below at each corner, from
-run route-8 (commit 9a95188). The mean is taken over the register clock pins.
+run route-11 (commit 16cb6c8). The mean is taken over the register clock pins.
 The mean of the views leaves out the port driver, and that of the sign-off
 command counts the BUFx2 of the block's sign-off. The range is that of the
 Liberty views' clock-tree arcs, which also cover the SRAM clock pins.
@@ -161,33 +163,33 @@ Liberty views' clock-tree arcs, which also cover the SRAM clock pins.
 ========  ======  =============  ================  ==================
 Clock     Corner  Mean, views    Mean, sign-off    Range (views)
 ========  ======  =============  ================  ==================
-core_clk  SS      301 ps         356 ps            177 to 370 ps
-core_clk  TT      223 ps         254 ps            136 to 271 ps
-core_clk  FF      178 ps         197 ps            111 to 216 ps
-ring_clk  SS      234 ps         243 ps            216 to 373 ps
-ring_clk  TT      176 ps         182 ps            162 to 288 ps
-ring_clk  FF      144 ps         148 ps            133 to 242 ps
+core_clk  SS      301 ps         355 ps            238 to 363 ps
+core_clk  TT      223 ps         254 ps            176 to 262 ps
+core_clk  FF      178 ps         197 ps            140 to 207 ps
+ring_clk  SS      216 ps         259 ps            196 to 271 ps
+ring_clk  TT      164 ps         189 ps            148 to 205 ps
+ring_clk  FF      134 ps         150 ps            122 to 169 ps
 ========  ======  =============  ================  ==================
 
 Each SRAM clock pin has a buffer of its own on the core_clk tree, tapped
 to lead the registers (specification, section 9.3). The table gives each
 SRAM clock's arrival against the mean register arrival of its corner in run
-route-8, from the flow's clock report on the final layout. A negative offset
-is a lead. The catalog, the tag ways and state banks 0 and 1 lead the
-registers, and state banks 2 to 7 arrive with them or after them.
+route-11, from the flow's clock report on the final layout. A negative offset
+is a lead. Every SRAM leads the registers at SS; state bank 0 arrives with
+them, within 4 ps at SS and 2 ps at FF.
 
 ===================================  ================  ================
 SRAM clock pins                      Offset, SS (ps)   Offset, FF (ps)
 ===================================  ================  ================
-catalog                              -60.2             -35.1
-tag ways 0 to 3                      -58.8 to -12.8    -34.4 to -9.0
-state banks 0 and 1                  -122.5 to -81.3   -65.7 to -45.4
-state banks 2 and 3                  -2.0 to -1.0      1.9 to 3.0
-state banks 4 to 7                   12.5 to 23.3      15.3 to 24.9
+catalog                              -58.8             -35.7
+tag ways 0 to 3                      -43.2 to -32.6    -24.0 to -19.1
+state bank 0                         -4.1 to -3.0      0.7 to 1.6
+state banks 1 to 3                   -34.1 to -28.3    -20.5 to -14.6
+state banks 4 to 7                   -47.9 to -37.2    -24.4 to -14.8
 ===================================  ================  ================
 
-Hold at FF passes at every timed SRAM input, with 14.8 ps at the worst
-(``g_bank[7]``, ``wdata_in[27]``). Of the 1,382 SRAM inputs, 1,254 are
+Hold at FF passes at every timed SRAM input, with 15.6 ps at the worst
+(``g_bank[7]``, ``wdata_in[29]``). Of the 1,382 SRAM inputs, 1,254 are
 timed, and the other 128 end a clock-domain crossing and have no hold
 check. The tree carries no delay for useful skew.
 
@@ -221,7 +223,7 @@ The block has nine scan chains. Chains 0 to 7 hold the core registers and
 shift on core_clk, and chain 8 holds the ring registers and shifts on
 ring_clk. Every scan flop is an SDFH, which has only an inverted output, so
 the data inverts at each stage. Each scan_out is driven by a buffer beside its
-pin.
+pin, and each scan_in drives a buffer beside its pin.
 
 In mode func scan_en must be held low. In mode shift scan_en is high, both
 clocks run at 10 ns, and every port, scan_en included, has 2.0 ns in and out
@@ -229,7 +231,7 @@ against its clock (specification, section 9.1). scan_en is timed against
 both clocks.
 
 The chain lengths are those of the build's ``scan_chains.csv``. The table
-gives them for run route-8, whose chains hold 6,815 scan flops. Its scan shift
+gives them for run route-11, whose chains hold 6,815 scan flops. Its scan shift
 simulation passed through all nine chains.
 
 =======  ======================  ==========
@@ -259,15 +261,15 @@ ring_out_valid, ring_out_data            1.8 ns   ring_clk
 scan ports, mode func           500 ps   555 ps   own clock
 ==============================  =======  =======  =========
 
-In run route-8 the port registers of core_clk lie within 31 ps of their
-clock's mean arrival at SS, 22 ps at TT and 18 ps at FF, and those of ring_clk
-within 15 ps at SS. Each is within 5% of its clock's period.
+In run route-11 the port registers of core_clk lie within 36 ps of their
+clock's mean arrival at SS, 25 ps at TT and 19 ps at FF, and those of ring_clk
+within 26 ps at SS. Each is within 5% of its clock's period.
 
 The Liberty views give the same ports against the block's clock pins. An
 input must reach its pin no later than the period, less the setup arc and the
 uncertainty, after the clock edge at the clock pin, and no sooner than the
 hold arc and the hold uncertainty after it. The table gives the worst arcs
-of each interface's inputs in the views of run route-8 (commit 9a95188),
+of each interface's inputs in the views of run route-11 (commit 16cb6c8),
 as ``scripts/view_tables.py`` reads them from the views.
 
 ===========  ======  ======  ======  ======  ======  ======
@@ -275,12 +277,12 @@ Inputs       Setup (ps)              Hold (ps)
 -----------  ----------------------  ----------------------
 Interface    SS      TT      FF      SS      TT      FF
 ===========  ======  ======  ======  ======  ======  ======
-descriptor   89      42      16      180     140     122
-feedback     215     127     101     195     153     127
-sel_ready    191     119     78      169     130     113
-ring         345     245     188     193     142     117
-scan 0 to 7  -86     -85     -84     189     149     122
-scan 8       -76     -70     -66     113     100     90
+descriptor   73      30      6       196     154     130
+feedback     197     112     72      208     164     137
+sel_ready    187     112     91      165     129     111
+ring         435     332     271     169     125     101
+scan 0 to 7  -74     -73     -71     228     165     132
+scan 8       -73     -66     -61     112     97      86
 ===========  ======  ======  ======  ======  ======  ======
 
 The clock-to-output of each interface's outputs at 5 fF is given below, from
@@ -289,22 +291,22 @@ the same views.
 =====================  ===============  ===============  ===============
 Outputs                SS (ps)          TT (ps)          FF (ps)
 =====================  ===============  ===============  ===============
-desc_ready             507 to 520       367 to 370       285 to 285
-fb_ready               510 to 522       369 to 372       287 to 287
-sel_valid, sel_data    498 to 670       361 to 496       280 to 396
-ring_out               427 to 454       313 to 328       248 to 258
-scan_out 0 to 7        418 to 562       299 to 409       231 to 321
-scan_out 8             464 to 465       337 to 339       265 to 268
+desc_ready             517 to 530       372 to 376       289 to 289
+fb_ready               521 to 533       376 to 378       292 to 292
+sel_valid, sel_data    471 to 646       343 to 477       267 to 379
+ring_out               403 to 436       296 to 316       234 to 248
+scan_out 0 to 7        418 to 550       303 to 399       236 to 314
+scan_out 8             444 to 453       317 to 324       246 to 252
 =====================  ===============  ===============  ===============
 
 Read from the mean register clock of the views (section 5), every interface
 keeps margin against its budgets in setup and hold at every corner. At SS, for
-example, sel_data leaves 670 ps after the clock pin, 369 ps after the mean
+example, sel_data leaves 646 ps after the clock pin, 345 ps after the mean
 register clock of 301 ps, within the 523 ps that the period allows after the
 555 ps budget and the uncertainty.
 
 The views leave out the 5% on-chip variation of the block's own sign-off,
-under which every input meets hold at every corner in run route-8.
+under which every input meets hold at every corner in run route-11.
 
 The reserved inputs (desc_data[95:92] and fb_data[63:60]) and scan_en have
 no arcs. Each raw reset has a setup arc only. No path runs from an input to
@@ -327,31 +329,35 @@ copies its SPEF, extracted with the updated rules. On a routed block the
 update raised the block's wire capacitance from 68.9 pF to 75.3 pF
 (specification, section 9.5).
 
-On run route-8 the kit-update ECO found no banned instance, kept the 13
-macros and every supply wire and via of the frozen block, sized up one leaf
-clock buffer and swapped 85 cells in threshold voltage on the routed block
-(specification, section 9.5). The updated block reads setup +5.2 ps at SS,
-hold +8.1 ps at FF, clock-pin slew 52.3 ps at TT and port skew at the
-core_clk port registers of 31, 22 and 18 ps at SS, TT and FF, and it gave
-SIGNOFF PASS in its release run. Power and IR drop are those of the frozen
-block within 0.1 mW and 0.01%. The figures of sections 2 to 8 are the
-frozen block's. The updated block's views are written from the same outline
-and pins, so its abstract is the frozen block's.
+On run route-11 the kit-update ECO found no banned instance and kept the 13
+macros and every supply wire and via of the frozen block. Its repair added
+84 cells, resized 19 and swapped 85 in threshold voltage; the block was then
+routed again from the global route's guides with no violation of the
+router's own rules, and 144 cells were swapped in threshold voltage on the
+routed block's extraction (specification, section 9.5). The updated block
+reads setup +5.3 ps at SS, hold +5.0 ps at FF, clock-pin slew 54.6 ps at TT
+and port skew at the core_clk port registers of 32, 23 and 18 ps at SS, TT and FF,
+and it gave SIGNOFF PASS in that run and under ``signoff run --release``.
+Power and IR drop are those of the frozen block within 0.1 mW and 0.01%.
+The figures of sections 2 to 8 are the frozen block's. The updated block's
+views are written from the same outline and pins, so its abstract is the
+frozen block's.
 
 10. Open items
 ==============
 
 No item is pending: ``signoff/pending`` went with its last row. Both levels
-gave SIGNOFF PASS under ``signoff run --release`` on run route-8 (the record
-of run route-8, section 6).
+gave SIGNOFF PASS in run route-11's ``make signoff`` and under ``signoff run
+--release`` (the record of run route-11, section 5).
 
-The notes of those runs still stand. One of the rtl check's 22,232 compare
+The notes of that run still stand. One of the rtl check's 22,232 compare
 points (``u_core.u_state_unit.q_sum_high[143]``) rests on 20,000 random
 cycles and not on a proof. Power and IR drop are estimates, because the
 macro views are typical only, and every path through a macro is timed on
-those views. The frozen block's ECO stage ends with 354 violations of the
-detailed router's own rules after a retry on a pin without access points,
-which the sign-off routing check and DRC deck do not find.
+those views. Hold at FF inside the block has 5.0 ps of margin on the
+updated block and 7.7 ps on the frozen one; a chip that times the block
+flat, with its own port drive and clock arrival, should check hold inside
+it again.
 
 No timing view of mode shift is written. The chip times scan shift from the
 netlist, the SPEF and ``hoolock_pse_shift.sdc``.

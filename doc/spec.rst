@@ -700,7 +700,8 @@ section 9.4 does.
    database (commit 16cb6c8, eight threads) the wires of 53,790 nets were
    removed and the router ended with no violation and no stop, in 61
    minutes and 19.6 GB (violations after each pass: 15,701, 2,494, 1,620,
-   51, 9, 9, 0).
+   51, 9, 9, 0). Release 1.1's run route-11, rebuilt from synthesis,
+   repeated it exactly.
 4. kit-swap extracts the routed block with the updated rules, in a session
    of its own, and repeats the swaps of kit-repair on that extraction. They
    need no routing. On the routed kit block of run route-7, 124 swaps in
@@ -708,7 +709,8 @@ section 9.4 does.
    in run route-8, 85 swaps took it from -7.99 to +5.17 ps. Routed again
    from the guides, run route-10's kit block read -20.40 ps at SS on its
    extraction, and 144 swaps in two rounds took it to +5.33 ps, with hold
-   at FF at +5.02 ps before and after.
+   at FF at +5.02 ps before and after; run route-11 repeated the same
+   swaps.
 5. kit-final runs the flow's final report, which extracts the result with
    the updated rules, and writes the GDS.
 

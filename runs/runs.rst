@@ -17,8 +17,8 @@ For runs route-1, route-2 and route-4 the figures are the sign-off command's,
 on the extracted layout with propagated clocks, and TNS is the sum of its
 setup misses. For runs route-3, skew-1, skew-2 and route-5 they are the
 flow's own. The figures of run route-9 are the flow's own at the finish
-stage. The figures of runs route-6, route-7, route-8 and route-10 are the
-sign-off command's.
+stage. The figures of runs route-6, route-7, route-8, route-10 and route-11
+are the sign-off command's.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -276,6 +276,30 @@ sign-off command's.
      - 7,020.1
      - 8
      - route-10.rst, section 8
+   * - route-11 (release 1.1)
+     - 16cb6c8, rebuilt from synthesis in a clean checkout
+     - GDS, ECO stage, sign-off and release runs of hoolock_pse, project checks (the frozen block of route-10, byte for byte)
+     - +0.0136
+     - 0
+     - +0.0077 (FF, both modes)
+     - 0
+     - 0 (sign-off deck and router)
+     - 53,502
+     - 7,012.1
+     - 8
+     - route-11.rst
+   * - route-11, kit update (release 1.1)
+     - kit ECO of 16cb6c8 in the same run
+     - GDS, sign-off and release runs of hoolock_pse_eco, project checks
+     - +0.0053
+     - 0
+     - +0.0050 (FF, both modes)
+     - 0
+     - 0 (sign-off deck and router)
+     - 53,586
+     - 7,020.1
+     - 8
+     - route-11.rst, sections 4 and 5
 
 2. Bench runs
 =============
@@ -297,5 +321,7 @@ route-7   9ce94a6  10 of 10 runs pass,    route-7.rst, section 4
 route-8   b354cc1  10 of 10 runs pass,    route-8.rst, section 3
                    mutants 29/30, 18/20
 route-10  dbd8578  10 of 10 runs pass,    route-10.rst, section 6
+                   mutants 29/30, 18/20
+route-11  16cb6c8  10 of 10 runs pass,    route-11.rst, section 5
                    mutants 29/30, 18/20
 ========  =======  =====================  ================================

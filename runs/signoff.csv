@@ -46,16 +46,16 @@ hoolock_pse_eco,bench_reset_ring_entries,28
 hoolock_pse_eco,bench_reset_ring_releases,24
 hoolock_pse_eco,bench_workload_end_ns,10979.3
 hoolock_pse_eco,bench_workload_start_ns,9867.3
-hoolock_pse_eco,cell_area_um2,6991.77
+hoolock_pse_eco,cell_area_um2,7020.12
 hoolock_pse_eco,core_area_um2,19606.1
 hoolock_pse_eco,die_area_um2,20870.3
 hoolock_pse_eco,excepted_endpoints,8855
 hoolock_pse_eco,exceptions,19
-hoolock_pse_eco,hold_slack_ns,0.008079
+hoolock_pse_eco,hold_slack_ns,0.005021
 hoolock_pse_eco,max_delays_ns,15.111
 hoolock_pse_eco,period_ns,1.111
-hoolock_pse_eco,power_mw,81.3094
-hoolock_pse_eco,setup_slack_ns,0.005173
+hoolock_pse_eco,power_mw,81.3424
+hoolock_pse_eco,setup_slack_ns,0.005329
 hoolock_pse_eco,synth_cells,45575
 hoolock_pse_eco,timed_endpoints,37359
-hoolock_pse_eco,wire_length_um,345752
+hoolock_pse_eco,wire_length_um,345898

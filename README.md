@@ -13,65 +13,56 @@ with 13 SRAM macros, and the weighted pick spans pipeline stages P and Q
 (specification, section 6). The kit update is taken by ECO on the frozen
 block as the second level, `hoolock_pse_eco`.
 
-![Routed kit-update block (level hoolock_pse_eco), run route-8](runs/hoolock_pse_eco_routed.png)
+![Routed kit-update block (level hoolock_pse_eco), run route-11, release 1.1](runs/route-11_hoolock_pse_eco_routed.png)
 
-**Release 1.0** is commit 64f454c: both levels give SIGNOFF PASS under
-`signoff run --release`, on run route-8, and again in one `make signoff`
-from a fresh clone with the run's stamped stages (every stage current by
-content, so nothing was rebuilt). `hoolock_pse_eco`, the kit-update
-block that the chip takes, is the kit update taken by ECO on the frozen
-block `hoolock_pse`; its macros, pins, outline and grid are the frozen
-block's, and no banned cell remains. No item is pending:
-`signoff/pending` went with its last row. Later commits change the flow,
-the bench and the documents, and are not signed off yet (below).
+**Release 1.1** is the design and flow of commit 16cb6c8. One `make
+signoff THREADS=8` in a fresh clone of that commit, with an empty build
+folder, rebuilt both levels from synthesis (run route-11): the frozen block
+`hoolock_pse`, its ECO stage and hand-off views, and `hoolock_pse_eco`,
+the kit update taken by ECO on the frozen block, which is the block that
+the chip takes. Both levels gave SIGNOFF PASS in that run, and again under
+`signoff run --release` on its build, and the project's checks passed on
+both databases (`runs/route-11.rst`). The target ran to its end in
+4 h 16 min, its largest process at 22.5 GB. The kit-update block's macros, pins,
+outline and grid are the frozen block's, and no banned cell remains. No
+item is pending: `signoff/pending` went with its last row. Later commits
+change only documents and the sign-off record.
 
-Run route-8 closed the two misses of run route-7 at their causes. The
-frozen block's ECO stage had given two ring input registers a far-sink
-clock buffer by distance, though their clock slew was within its limit,
-and the buffer's new wire broke input hold at FF by 3.8 ps; the stage now
-buffers only registers whose extracted clock slew at TT is above 57 ps.
-The kit-update ECO had missed setup at SS by 8.8 ps, because its repair
-reads optimistic where it estimates the nets of the cells that it
-changes, and because a rerouted net can serve a sink worse; it now ends
-with threshold-voltage swaps judged on the routed block's own extraction,
-which need no routing. The stages up to finish are those of run route-7
-(commit 0be8cf7, eight threads), the frozen ECO stage ran at commit 9a95188
-and the kit-update ECO at commit b354cc1, each with eight threads, on
-stamped stages copied between clean checkouts (`runs/route-8.rst`). The
-project's own checks (scan shift through all nine chains, the four-state
-reset simulation, the SLVT share, the floorplan check, and on the kit block
-the banned cells, macros and supply wires against the frozen block) passed
-on both databases.
+Changes since release 1.0 (commit 64f454c), each fixed at its cause:
 
-**Release 1.1 is in preparation** and not declared. Commits after
-release 1.0 fix the findings of a hand-off review: the clock tree meets
-the clock-pin slew limit as built, the ECO stage routes its block again
-from the global route's guides, the scan stitch buffers every scan input
-port, both ECOs read the constraints after their extraction, the
-interface document holds everything seen at the ports and registers, the
-specification counts each path exception on the signed-off block, and the
-bench compares every stored path word with its model. Run route-10
-(`make signoff THREADS=8` in a fresh clone of commit dbd8578, rebuilt from
-synthesis) built the frozen block `hoolock_pse` with those changes, and
-the sign-off command gave it SIGNOFF PASS (third column below): the
-worst clock pin on the finish stage's extraction read 54.3 ps at TT
-(93.9 ps in release 1.0), so the ECO stage's far-sink guard added no
-buffer, and the ECO stage's detailed route ended with 0 violations and no
-stop on a pin without access points (release 1.0: a retry, then 354
-violations of the router's own rules). In the same run the kit-update
-ECO's kit-route, which then routed only the changed nets inside the
-routed block, stopped twice on pins without access points on untouched
-flops and ended its third attempt with 880 violations of its own rules;
-the kit level still gave SIGNOFF PASS from the same build (setup
-+7.9 ps at SS, hold +4.2 ps at FF, clock slew 42.1 ps, no banned cell),
-since the sign-off routing check and deck do not find those violations
-(`runs/route-10.rst`). Release 1.1 is not declared, because the kit-update
-block that the chip takes would carry router violations that release
-1.0's did not, and `make signoff` was stopped before its own sign-off to
-fit the session. kit-route now routes the kit block again from the
-global route's guides, as the ECO stage does; release 1.1 needs one
-`make signoff` from a clean checkout rebuilt from synthesis with both
-levels at SIGNOFF PASS. The first two columns below keep release 1.0's figures.
+- The clock tree meets the clock-pin slew limit as built. Each reset
+  synchroniser's first stage is placed beside its second, gated branches
+  split with up to 90% of their registers on one side, and a leaf buffer
+  whose farthest register lies too far moves to the point of least
+  farthest distance (specification, section 9.3). On the finish stage's
+  extraction the worst clock pin reads 54.3 ps at TT (93.9 ps in release
+  1.0), and the ECO stage's far-sink guard adds no buffer (three in 1.0).
+- The ECO stage and the kit-update ECO's kit-route route their block again
+  from the global route's guides. Both end with 0 violations of the
+  router's own rules and no stop on a pin without access points (release
+  1.0: a retry and 354 violations in the ECO stage).
+- The scan stitch gives every scan input port a buffer beside the port.
+- Both ECOs read the constraints after their extraction, so their repairs
+  take the same port-budget reference registers as the sign-off command.
+- A script that did nothing since the pick moved over stages P and Q
+  (the clock-delay step) is removed.
+- The interface document holds everything seen at the ports and
+  registers, enough to write a testbench from; the specification cites it.
+- The specification counts each path exception on the signed-off block
+  (19 exceptions over 8,855 of 37,359 timed endpoints).
+- The bench compares every stored path word of the eight banks with its
+  model at the end of each run, and a copy of the RTL whose ack drops the
+  srtt update fails it.
+
+Release 1.1's figures are below. Release 1.0's are in `runs/route-8.rst`.
+Run route-10 (commit dbd8578) built the same frozen block, byte for byte
+apart from dates in the GDS and SPEF, and its kit-route, which then routed
+only the changed nets, ended with 880 router violations; that led to the
+kit-route change (`runs/route-10.rst`).
+
+**Release 1.0** is commit 64f454c (run route-8): both levels gave SIGNOFF
+PASS under `signoff run --release`, and again in one `make signoff` from a
+fresh clone with that run's stamped stages copied in (`runs/route-8.rst`).
 
 Since the freeze, the weighted pick spans stages P and Q (specification,
 sections 6 and 10), which adds one cycle of latency (10 of 11) and widens the
@@ -81,60 +72,50 @@ needs. In the frozen outline (die 182.736 x 114.210 um) the netlist starts
 at 51.56% utilization against 54.10% at the freeze.
 
 Weaknesses that stay open, none of them a check of the sign-off command:
-in run route-10 the kit-update ECO's kit-route, which then routed only
-the changed nets, stopped on pins without access points (DRT-1231) on
-flops that the ECO did not touch and ended with 880 violations of its own
-rules (release 1.0's kit-route had ended clean); it now routes every
-net again from the guides, as the ECO stage does, and on run route-10's
-kit-repair database that ended with 0 violations and no stop, and the
-kit level then gave SIGNOFF PASS (setup +5.3 ps at SS, hold +5.0 ps at
-FF; `runs/route-10.rst`, section 8). That routing took setup at SS from
-+7.0 ps, estimated after kit-repair, to -20.4 ps on its extraction, which
-kit-swap's threshold-voltage swaps recovered. The
-rtl check rests one of its 22,232 compare points on 20,000 random cycles
-instead of a proof, and power and IR drop are estimates, since the macro
-views are typical only. With every net routed again, the ECO stage's
-hold at FF fell from +15.0 ps estimated after its repair to +7.7 ps on the
-final extraction in run route-10. The kit-update ECO with the constraints
-read after its extraction closed timing on run route-10's kit block
-(+7.9 ps at SS, +4.2 ps hold at FF).
+the rtl check rests one of its 22,232 compare points on 20,000 random
+cycles instead of a proof, and power and IR drop are estimates, since the
+macro views are typical only. Both ECOs now route every net again, which
+moves wires that the ECO did not change, so their repairs' estimates do
+not foresee the final extraction: in run route-11 the ECO stage's hold at
+FF fell from +15.0 ps (estimated after its repair) to +7.7 ps, and the
+kit-update ECO's setup at SS from +7.0 ps to -20.4 ps, which kit-swap's
+144 threshold-voltage swaps on the routed block's extraction brought to
++5.3 ps. The kit block keeps 5.0 ps of hold at FF; a chip that times it
+flat, with its own port drive and clock arrival, should check hold inside
+it again.
 
 ## Targets and results
 
 Each figure names the run and commit that produced it (see `runs/runs.rst`).
-Routed figures of `hoolock_pse` are the sign-off command's on run route-8
-(stages to finish at commit 0be8cf7, ECO stage at 9a95188, sign-off record
-at b354cc1), on the database of the ECO stage. Figures of `hoolock_pse_eco`
-are the sign-off command's on the kit-update ECO of that block (kit ECO at
-commit b354cc1, sign-off record at 7239a9f). The release runs of both levels
-ran at commit 64f454c. The third column gives the sign-off command's figures
-on run route-10's frozen block (commit dbd8578, eight threads, rebuilt from
-synthesis; `signoff run --record` at that commit), which is not released.
+Routed figures are the sign-off command's on run route-11 (`make signoff
+THREADS=8` in a fresh clone of commit 16cb6c8, rebuilt from synthesis), on
+the ECO stage's database for `hoolock_pse` and on the kit-update ECO's for
+`hoolock_pse_eco`; the same figures came from `signoff run --release` on
+that build. Release 1.0's figures are in `runs/route-8.rst`.
 
-| Target | Specification | `hoolock_pse` (frozen) | `hoolock_pse_eco` (kit update) | `hoolock_pse`, run route-10 (release 1.1 candidate) |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0088 ns (TT +0.191, FF +0.283) | +0.0052 ns (TT +0.198, FF +0.275) | +0.0136 ns (TT +0.191, FF +0.267) |
-| Placed timing within about 5% | WNS >= -0.056 ns | -0.0285 ns (run place-5, commit 4c4828a) | | |
-| Hold, both modes, SS TT FF | >= 0 | +0.0035 ns at FF, +0.016 ns at TT, +0.031 ns at SS | +0.0081 ns at FF, +0.021 ns at TT, +0.025 ns at SS | +0.0077 ns at FF, +0.017 ns at TT, +0.023 ns at SS |
-| Clock-pin slew at TT | <= 60 ps | 57.7 ps, 0 of 6,825 pins over | 52.3 ps, 0 of 6,825 pins over | 40.9 ps, 0 of 6,825 pins over |
-| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | core_clk 0.031 ns at SS, 0.022 at TT, 0.018 at FF | core_clk 0.031 ns at SS, 0.022 at TT, 0.018 at FF | core_clk 0.036 ns at SS, 0.025 at TT, 0.019 at FF |
-| Data slew (Liberty limit) | <= 320 ps | 252 ps at SS, 0 pins over | 255 ps at SS, 0 pins over | 274 ps at SS, 0 pins over |
-| Outline and starting utilization | 1.6:1 at 54%, fixed at the freeze | die 182.736 x 114.210 um; 54.10% at the freeze (run place-3, commit a373529), 51.56% now | same outline and macros | same outline and macros |
-| Cells | about 50,000 | 45,575 synthesised, 53,381 placed | 53,404 placed | 45,575 synthesised, 53,502 placed |
-| SLVT share | <= 32% of cells | 20.57% of 53,381 (project check) | 22.21% of 53,404 (project check) | 20.90% of 53,502 (project check) |
-| Signal layers | M1 to M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
-| Full scan with clock gating | 9 chains | 9 chains of 752 to 798 flops, flushed on the final netlist | the same 9 chains, flushed (project check) | 9 chains of 752 to 798 flops, each scan input and output port buffered |
-| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the detailed router left 354 violations of its own rules in the ECO, which the deck does not find | sign-off routing, DRC and LVS pass; the detailed router ended with 0 violations | sign-off routing, DRC and LVS pass; the ECO stage's detailed router ended with 0 violations |
-| RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (7 of 7 items, the same compare point on random cycles) | passes (7 of 7 items; the same compare point on random cycles) |
-| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS |
-| Power with the workload | reported | 81.2 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate | 81.3 mW, estimate (macros 76.7 mW) |
-| Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) | kit-update block: SIGNOFF PASS, but kit-route left 880 router violations (text above) |
-| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | | 1,000 |
-| Latency | <= 11 cycles | 10 cycles, asserted on 88 isolated descriptors | | 10 cycles |
-| Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | | 10 of 10 runs pass, and on the netlist (gatesim) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | | 99.7% of lines, 97.9% of branches |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in run record bench-4) | | 29 of 30, 18 of 20 |
-
+| Target | Specification | `hoolock_pse` (frozen), release 1.1 | `hoolock_pse_eco` (kit update), release 1.1 |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0136 ns (TT +0.191, FF +0.267) | +0.0053 ns (TT +0.183, FF +0.263) |
+| Placed timing within about 5% | WNS >= -0.056 ns | -0.0304 ns (flow's placement report in CI at commit 16cb6c8, on a placement identical to run route-11's) | |
+| Hold, both modes, SS TT FF | >= 0 | +0.0077 ns at FF, +0.017 ns at TT, +0.023 ns at SS | +0.0050 ns at FF, +0.016 ns at TT, +0.029 ns at SS |
+| Clock-pin slew at TT | <= 60 ps | 40.9 ps, 0 of 6,825 pins over (finish stage, before the ECO: 54.3 ps) | 54.6 ps, 0 of 6,825 pins over |
+| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | core_clk 0.036 ns at SS, 0.025 at TT, 0.019 at FF | core_clk 0.032 ns at SS, 0.023 at TT, 0.018 at FF |
+| Data slew (Liberty limit) | <= 320 ps | 274 ps at SS, 0 pins over | 273 ps at SS, 0 pins over |
+| Outline and starting utilization | 1.6:1 at 54%, fixed at the freeze | die 182.736 x 114.210 um; 54.10% at the freeze (run place-3, commit a373529), 51.56% now | same outline and macros |
+| Cells | about 50,000 | 45,575 synthesised, 53,502 placed | 53,586 placed |
+| SLVT share | <= 32% of cells | 20.90% of 53,502 (project check) | 21.28% of 53,586 (project check) |
+| Signal layers | M1 to M7 | no signal wire above M7 | no signal wire above M7 |
+| Full scan with clock gating | 9 chains | 9 chains of 752 to 798 flops, flushed on the final netlist; each scan port buffered | the same 9 chains, flushed (project check) |
+| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the ECO stage's detailed router ended with 0 violations | sign-off routing, DRC and LVS pass; kit-route's detailed router ended with 0 violations |
+| RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (7 of 7 items; the same compare point on random cycles) |
+| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS |
+| Power with the workload | reported | 81.3 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate |
+| Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances among 124,406; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) |
+| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | 1,000 |
+| Latency | <= 11 cycles | 10 cycles, asserted on 88 isolated descriptors | 10 cycles |
+| Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | 10 of 10 runs pass, and on the netlist (gatesim) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | 99.7% of lines, 97.9% of branches |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in run record bench-4) | 29 of 30, 18 of 20 |
 
 ## Use
 
@@ -170,6 +151,6 @@ The specification is `doc/spec.rst`, the behaviour at the ports and
 registers `doc/interface.rst`, the block as the chip sees it
 `doc/integration.rst`, and the design review `doc/design_review.rst`.
 The flow's results repeat exactly only at a fixed thread count: runs
-route-7 and route-8 built the stages up to finish with eight threads, and
-run route-8 the ECO stage and the kit-update ECO with eight, on stamped
-stages copied between clean checkouts.
+route-10 and route-11 built every stage with eight threads, and their
+frozen blocks are the same byte for byte, as were route-11's kit block and
+that of a trial of kit-route on route-10's build at eight threads.
