@@ -38,6 +38,7 @@ function:
 -include model/model.mk
 -include scripts/checks.mk
 -include eco/kit_eco.mk
+-include eco/path_read.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -242,3 +242,110 @@ held are listed below.
        beside the freeze figure (specification, section 8.1).
      - run place-5: 51.54% after the scan-flop swap in the frozen outline,
        against 54.10% at the freeze (6,841 flops placed)
+
+4. Review of the path read
+==========================
+
+Revision B's path read (specification, section 11) was reviewed in the same
+way, by a reviewer who had no part in it, working from the requirements, the
+whole specification and the released design's documents. The findings that
+held are listed below.
+
+.. list-table:: Findings against the path read
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - The workload holds desc_valid and fb_valid high in every cycle, so no
+       slot is idle. Each read waits 64 cycles and forces a slot, the full
+       input queue does not make it up, and reads back to back (about one per
+       100 cycles) bring the figure to about 990 per 1,000 cycles. The cost
+       of reads was also given too low: a frame and its idle cycle take
+       40 ns (36 core cycles), so reads back to back can take 2.8% of the
+       slots.
+     - serious
+     - The figure of 1,000 per 1,000 cycles is measured with no read in
+       progress. A second workload run offers 0.938 operations per cycle
+       with reads back to back and must accept every operation offered.
+     - bench runs test=workload (figure unchanged) and test=path_read_load
+   * - DR-23
+     - The held word was hung on the leaf of last_fill, behind last_clk,
+       which pulses only on write_any or write_fill. A read writes nothing,
+       so the word never loads, and a quiet read returns the previous word
+       (X after power-up). On one ungated BUFx4 leaf, 89 SDFHx1 clock pins
+       (about 44 fF) give about 85 ps at TT against the limit of 60 ps, on a
+       block already at 54.6 ps.
+     - serious
+     - New registers take their clock from ungated branches only, through
+       new leaf buffers, a new clock gate enabled by their own load (listed
+       under the [frozen] except) or a few pins on an ungated leaf with slew
+       to spare.
+     - bench run test=path_read on the ECO netlist (quiet-pipeline reads in
+       gate simulation); the project's clock-pin slew report on the layout of
+       hoolock_pse_path_read
+   * - DR-24
+     - The changed nets include leaf clock nets that gain sinks, scan links
+       broken for new flops and branches of scan_en. On run route-10's kit
+       block, changed-net routing stopped twice on DRT-1231 at untouched
+       flops and ended with 880 violations, and runs route-6 to route-9 left
+       352 to 1,159. The router also moves neighbours and clock trunks marked
+       as fixed, and the retry guard strips the wires of the blocked net, so
+       either routing fails or untouched nets lose their wires.
+     - serious
+     - Every held net becomes a special net in a scratch session read from
+       the DEF, the changed nets are routed there, and their wiring is
+       spliced into the patched database. The method is tried first on the
+       kit-update block.
+     - the frozen goals of hoolock_pse_path_read (cells_moved 0,
+       nets_rerouted no more than the changed nets) and the router's own
+       violation count of zero in the run record
+   * - DR-25
+     - The tag macros' addr_in and ce_in and the pipeline clock gate's
+       enable are driven from the arbiter with no register between. A read
+       of row 9, path 2 (set 2) after a lookup of set 7 loads op_set = 2
+       through its copied cone, but ce_in stays low, so PATH_TAG returns
+       way 1 of set 7. With files.synth written from the patched database,
+       equivalence could not see it.
+     - serious
+     - The cone of every changed endpoint is copied: registers, clock-gate
+       enables, macro input pins and ports. files.synth is the resynthesised
+       patched RTL.
+     - the equiv and rtl checks of hoolock_pse_path_read; bench run
+       test=path_read on the ECO netlist, which reads every row
+   * - DR-26
+     - A core reset falls during a read of row 9 with the ring's request
+       held high. After the reset the tag unit clears sets 0 to 31 with the
+       tag address forced to the set being cleared, the core takes the
+       request at once and the read enters an idle slot before the core
+       runs. The clear displaces its tag read, and PATH_TAG shows the last
+       word read before the reset, from another set.
+     - serious
+     - The core takes a path-read request only while it is running.
+     - bench run test=path_read (core reset in mid-read with the request
+       held, and a read in the first cycle after each reset); the crossing
+       model with the fourth handshake (make model)
+   * - DR-27
+     - About 105 new core flops lie together beside stage U. Linked at the
+       nearest chain point they join one or two chains, and chains 0 to 7
+       then differ in length by more than one.
+     - moderate
+     - The new core flops are dealt equally over chains 0 to 7, each linked
+       in at its chain's nearest point, and the new ring flops join chain 8.
+     - the floorplan check and the scan-shift simulation on the layout of
+       hoolock_pse_path_read
+   * - DR-28
+     - Only the 89-bit result was listed as a crossing. The 10-bit handle
+       runs from ring_clk registers into stage A's muxes and addr_in, and
+       ring and core edges come within 1 ps of each other, so left timed it
+       fails setup by about a nanosecond, and the crossing check finds no
+       scheme for it or for the new request and acknowledge.
+     - moderate
+     - The handle and the result are bounded at one core period with no
+       hold check and a written reason, and every new crossing is listed
+       under [[crossing]] with its scheme (specification, section 11.3).
+     - the crossings, exceptions and slack checks of hoolock_pse_path_read

@@ -19,6 +19,14 @@ implementation is given in *Hoolock-PSE path selector: specification*, whose
 section 6 names the pipeline stages (A, T, R, S, P, Q, U, C and O) that a few
 rules below refer to.
 
+Two revisions of the block exist. Revision A is built as the levels
+``hoolock_pse`` and ``hoolock_pse_eco``. Revision B, the level
+``hoolock_pse_path_read``, adds a path read, by which the ring reads the tag
+state of any row and any path word (section 4.5). Its ports are those of
+revision A. Rules that belong to revision B alone are marked as such, and
+the rest hold for both. In revision A the path read's four addresses are
+unknown (BAD_ADDR) and STATUS bit 4 reads as zero.
+
 2. Interfaces
 =============
 
@@ -185,10 +193,11 @@ two or three cycles after an operation on the same row can pick with that
 operation's old weights (section 3.6). The reference model processes the
 operations one at a time in that order and gives the exact outcome of each.
 
-Probe visits and catalog writes enter the pipeline in slots that the input
-queue leaves idle (sections 3.7 and 3.8). Their place in that order is decided
-by timing. A probe visit changes only probe_outstanding, which no selection
-reads, so selections never depend on it.
+Probe visits and catalog writes, and in revision B path reads, enter the
+pipeline in slots that the input queue leaves idle (sections 3.7, 3.8 and
+4.5). Their place in that order is decided by timing. A probe visit changes
+only probe_outstanding, which no selection reads, so selections never depend
+on it.
 
 3.4 Selection
 -------------
@@ -310,8 +319,11 @@ reach before traffic starts. A catalog write is assembled in the ring registers
 (section 4) and carried into the core, where it takes the next idle slot, or
 stops the input queue for one cycle after it has waited 64 cycles. The order
 in which operations enter is a forced catalog write, then the input queue, then
-a catalog write in an idle slot, then the scanner. A catalog write is taken
-whenever the core is out of reset, including during the table clear. A selection that
+a catalog write in an idle slot, then the scanner. In revision B a path read
+follows each kind of catalog write: a forced catalog write, a forced path
+read while no catalog write is pending, the input queue, a catalog write in
+an idle slot, a path read in an idle slot, then the scanner (section 4.5). A catalog write is taken whenever the
+core is out of reset, including during the table clear. A selection that
 reads the same entry sees the old or the new container, and which one is free,
 until the STATUS register shows the write complete. Every selection accepted
 after that sees the new container.
@@ -324,8 +336,9 @@ row = pair / 8, path = pair mod 8, starting from pair 0 after a core reset.
 A visit becomes due PROBE_GAP core cycles after the previous visit, or after
 the core starts running (section 4.3). A new PROBE_GAP acts from the cycle
 after the core's copy of the configuration loads. A due visit enters in the
-first cycle in which no operation from the input queue or catalog write enters
-and the output queue has a free credit. PROBE_GAP = 0 stops the scanner.
+first cycle in which no operation from the input queue, catalog write or (in
+revision B) path read enters and the output queue has a free credit.
+PROBE_GAP = 0 stops the scanner.
 
 A visit to a row whose tag word is not valid does nothing. A visit to a valid
 row whose path has no probe outstanding emits a probe request (kind 2) and sets
@@ -365,7 +378,9 @@ and a descriptor or probe visit enters the pipeline only while an entry is free
 for it and for every operation ahead of it, so the pipeline never stalls.
 A credit is held from entry into stage A until the word leaves, about twelve
 cycles with the output ready, so sixteen entries sustain one operation per
-cycle (bench run test=workload, 1,000 operations in 1,000 cycles).
+cycle (bench run test=workload, 1,000 operations in 1,000 cycles). In
+revision B that figure holds while no path read is in progress, because a read
+takes a slot of its own (section 4.5).
 desc_ready and fb_ready are high in a cycle when the core is running and the
 input queue will hold at most two operations after the edge that starts the
 cycle. The input queue includes the operation in stage A, which waits one edge
@@ -405,7 +420,8 @@ data in place of bytes 4 to 7. A read has no side effect.
 =======  ==========  ==========================================================
 Status   Name        Meaning
 =======  ==========  ==========================================================
-8'h01    DONE        read or write done, or catalog write or snapshot started
+8'h01    DONE        read or write done, or catalog write, snapshot or path
+                     read started
 8'h02    NOT_READY   the core is not running or the transfer is busy; nothing
                      was done, and the write must be repeated
 8'h03    BAD_ADDR    no such register, or a write to a read-only one
@@ -425,7 +441,9 @@ Address    Name             Access  Reset         Function
 16'h0001   STATUS           RO      0             bit 0 core running, bit 1
                                                   catalog write busy, bit 2
                                                   snapshot busy, bit 3
-                                                  configuration copy busy
+                                                  configuration copy busy,
+                                                  bit 4 path read busy
+                                                  (revision B)
 16'h0010   DEF_WEIGHT       RW      16            [7:0] weight after a fill
 16'h0011   DEF_WINDOW       RW      8             [7:0] window after a fill
 16'h0012   DEF_SRTT         RW      0             [15:0] srtt after a fill
@@ -441,16 +459,26 @@ Address    Name             Access  Reset         Function
                                                   catalog write of CAT_DATA
 16'h0040   COUNTER0 to 8    RO      0             counters of section 3.9,
            (to 16'h0048)                          as of the last snapshot
+16'h0050   PATH_HANDLE      RW      0             revision B: [9:0] handle, row
+                                                  in 9:3 and path in 2:0, a
+                                                  write starts a path read
+16'h0051   PATH_WORD0       RO      0             revision B: path word [31:0]
+16'h0052   PATH_WORD1       RO      0             revision B: path word [63:32]
+16'h0053   PATH_TAG         RO      0             revision B: [31] tag valid,
+                                                  [23:0] stored tag bits 23:0
+                                                  (dest_key[28:5])
 =========  ===============  ======  ============  ==============================
 
 SNAPSHOT reads as zero. A read takes the 32-bit value as byte 4 passes, never
 returns NOT_READY, and returns zero with BAD_ADDR for an unknown address. Only
 the low bits of each field are stored, and unused bits of a write are ignored,
 so a write of 16'h0100 to DEF_WEIGHT stores 1. CAT_INDEX reads back the last
-index whose write was started. A write to SNAPSHOT or CAT_INDEX returns
+index whose write was started, and PATH_HANDLE the last handle whose read was
+started. A write to SNAPSHOT, CAT_INDEX or (in revision B) PATH_HANDLE returns
 NOT_READY, and has no effect, while the core is not running or while its own
-transfer is busy. STATUS bits 1 and 2 are set from the accepted write until the
-ring has seen the acknowledge fall, and for one ring cycle after a ring reset.
+transfer is busy. STATUS bits 1 and 2, and bit 4 in revision B, are set from
+the accepted write until the ring has seen the acknowledge fall, and for one
+ring cycle after a ring reset.
 Bit 3 is set while a copy is pending or in its handshake.
 A write to DEF_* , MAX_* or PROBE_GAP is always done and starts a configuration
 copy (section 4.4).
@@ -465,15 +493,16 @@ desc_ready and fb_ready stay low until it is set.
 4.4 Transfers between the clocks
 --------------------------------
 
-Three transfers cross between the clocks, each by a four-phase handshake of
-level signals with two-stage synchronisers. The sender holds its data and
-raises request. The receiver acts once on a rising request while its acknowledge
-is low, then raises acknowledge. The sender lowers request only after it sees
-acknowledge, and the receiver lowers acknowledge after it sees request low.
-Held data registers have no reset and are loaded only while the handshake is
-idle. A receiver that is reset drops acknowledge and acts again on a request
-that is still high, so each transfer is idempotent. A sender that is reset
-waits for acknowledge to fall before it raises a new request.
+Three transfers cross between the clocks, and revision B adds a fourth, the
+path read. Each uses a four-phase handshake of level signals with two-stage
+synchronisers. The sender holds its data and raises request. The receiver acts
+once on a rising request while its acknowledge is low, then raises
+acknowledge. The sender lowers request only after it sees acknowledge, and the
+receiver lowers acknowledge after it sees request low. Held data registers
+have no reset and are loaded only while the handshake is idle. A receiver
+that is reset drops acknowledge and acts again on a request that is still
+high, so each transfer is idempotent. A sender that is reset waits for
+acknowledge to fall before it raises a new request.
 
 ==============  ==========  =========================  =========================
 Transfer        Request     Data                       Action of the receiver
@@ -485,6 +514,11 @@ snapshot        ring        counters, core to ring      core loads the held
                                                         counters, then
                                                         acknowledges; the ring
                                                         copies them on acknowledge
+path read       ring        handle, ring to core;       revision B: core enters
+                            result, core to ring        one path read and loads
+                                                        the held result, then
+                                                        acknowledges; the ring
+                                                        copies it on acknowledge
 ==============  ==========  =========================  =========================
 
 The ring starts a configuration copy after every configuration write and once
@@ -510,6 +544,84 @@ request, and an acknowledge for a withdrawn request is not raised. The held
 entry can be loaded again only after the reset (at least 64 ns) and a further
 CAT_INDEX frame (36 ns), which together outlast that window, so the entry the
 core writes is always the one it took.
+
+In revision B the ring holds the handle of the accepted PATH_HANDLE write and
+raises request. The core takes a rising request only while it is running
+(section 4.3), enters one path-read operation (section 4.5), and raises
+acknowledge once the whole held result is loaded. The held handle is read as
+the operation enters stage A. The held result has no reset and is loaded only
+between taking a request and raising its acknowledge, the tag part in stage T
+and the word in stage U. The ring copies the held result into PATH_WORD0,
+PATH_WORD1 and PATH_TAG on one ring edge, on the synchronised acknowledge, so
+the three registers always hold one read. The held result is 89 bits wide, as
+given below.
+
+=======  ======================================================================
+Bits     Held result
+=======  ======================================================================
+63:0     path word (section 2.5)
+87:64    stored tag bits 23:0 of the row's tag word (dest_key[28:5])
+88       valid bit of the row's tag word
+=======  ======================================================================
+
+4.5 Path read (revision B)
+--------------------------
+
+A write to PATH_HANDLE names a row and one of its paths, with the row
+numbered as in section 3.1 (set = row / 4, way = row mod 4). The read returns
+the valid bit and stored tag bits 23:0 of that row's tag word in PATH_TAG, and
+the path word in PATH_WORD0 and PATH_WORD1. Software writes PATH_HANDLE,
+waits until STATUS bit 4 reads zero, and then reads the three result
+registers.
+
+The read is an operation of the pipeline. It returns the tag word and the path
+word as they stand after every operation that entered the pipeline before it
+and none that entered after it (section 3.3). Unlike a pick it sees all
+that the operations ahead of it wrote, weights included, so the
+exception of section 3.6 does not apply to it. A fill of its row ahead of it
+gives the filled tag and the word that the fill wrote (section 3.4). A read of
+a row whose tag word is not valid gives tag valid 0 and the word stored in the
+bank, which is the last word written to that path of the row, or undefined if
+it has not been written since power-up. The read changes nothing: no tag, pLRU
+bit, path word, counter, LFSR value or output. It takes no output credit and
+does not read the catalog.
+
+A read that the core has taken (section 4.4) enters the pipeline in a slot
+that the input queue leaves idle, or, once it has waited 64 cycles, it is
+forced and stops the input queue for one cycle, as a catalog write does
+(section 3.7). A catalog write that is pending enters first, and the read
+waits behind it. A read goes ahead of the scanner and takes one slot. Its
+place in the order of operations is decided by timing, as a probe visit's is.
+When no descriptor or feedback event is accepted from the PATH_HANDLE write
+until STATUS bit 4 clears, the read follows every descriptor and feedback
+event accepted before the write, and a probe visit can enter before or after
+it.
+
+Each read needs at least one ring frame and its idle cycle, 40 ns or 36 core
+cycles, so reads back to back take at most one slot in 36, or 2.8%. At the
+line rate's load of 0.938 operations per cycle (specification, section 1),
+6.2% of the slots are left idle, so the block accepts every operation offered
+with reads back to back (bench run test=path_read_load). With both inputs
+valid in every cycle no slot is idle, and each read is forced and takes
+the slot of one descriptor or feedback event, so the figure of section 3.10
+is measured with no read in progress.
+
+A reset in mid-read has the outcomes below. The minimum reset lengths of
+section 5.1 cover the path read's handshake as they cover the other three.
+
+* A core reset drops the read with the rest of the pipeline. The ring's
+  request stays high, and the core takes it again once it is running after
+  the reset and repeats the read, which has no side effect. The result is
+  that of the read before the reset if its acknowledge reached the ring, and
+  otherwise that of the repeated read, in which each row stays invalid until
+  it is filled (section 5.2).
+* A ring reset withdraws the request and returns PATH_HANDLE and the three
+  result registers to zero. No acknowledge is raised for the withdrawn
+  request. A read already in the pipeline runs to its end there with no
+  effect, well before a new request can follow the reset (at least 64 ns)
+  and a further PATH_HANDLE frame (36 ns).
+* When both resets overlap, the outcome is that of a ring reset, and a write
+  to PATH_HANDLE returns NOT_READY until the core is running.
 
 5. Resets
 =========
@@ -579,15 +691,17 @@ ends. In the last column the two resets overlap, in either order.
      - as for a core reset
    * - ring_in_valid, ring_in_data, ring_out_valid, ring_out_data
      - the ring keeps forwarding and executing frames. Writes to SNAPSHOT
-       and CAT_INDEX return NOT_READY until the core is running
-       (section 4.2), and STATUS bit 0 clears (section 4.3)
+       and CAT_INDEX, and to PATH_HANDLE in revision B, return NOT_READY
+       until the core is running (section 4.2), and STATUS bit 0 clears
+       (section 4.3)
      - ring_out_valid is low and symbols are dropped (section 5.3). After
        the reset the first frame waits for ring_in_valid low (section 4.1),
-       the registers hold their defaults, STATUS bits 1 and 2 are set for
-       one ring cycle (section 4.2) and a configuration copy follows
-       (section 4.4)
-     - as for a ring reset, and writes to SNAPSHOT and CAT_INDEX return
-       NOT_READY until the core is running
+       the registers hold their defaults, STATUS bits 1 and 2 (and bit 4 in
+       revision B) are set for one ring cycle (section 4.2) and a
+       configuration copy follows (section 4.4)
+     - as for a ring reset, and writes to SNAPSHOT and CAT_INDEX (and
+       PATH_HANDLE in revision B) return NOT_READY until the core is
+       running
    * - scan_en, scan_in, scan_out
      - scan_en is held low in operation (specification, section 9.1), and
        scan_out then shows the last register of its chain, whose value is
@@ -666,3 +780,39 @@ the order of section 3.3.
        the reset.
    * - A descriptor and feedback accepted on the same edge
      - The feedback enters first.
+   * - Revision B: feedback, a probe visit or a selection on the read's
+       path, one, two or three operations ahead of a path read
+     - The read returns the word with the changes of all of them merged,
+       weight included, as a feedback event in the read's place would find
+       it. The write of an operation four or more ahead is in the bank, and
+       the read sees it too.
+   * - Revision B: a fill of the read's row ahead of it
+     - The read returns the filled tag and the word that the fill wrote.
+       Operations to the evicted destination that entered ahead of the
+       fill leave no trace in it.
+   * - Revision B: any operation on the read's row behind it
+     - The read does not see it. The read writes nothing, so the operation
+       sees nothing of the read either.
+   * - Revision B: a catalog write and a path read waiting together
+     - The catalog write enters first. The read takes catalog_index from the
+       path word and does not read the catalog, so neither changes what the
+       other returns.
+   * - Revision B: a snapshot and a path read
+     - Both can be in progress at once, each with its own handshake and
+       busy bit. The read changes no counter, so the snapshot is the same
+       with or without it.
+   * - Revision B: a path read during a path read
+     - The second PATH_HANDLE write returns NOT_READY and has no effect.
+       PATH_HANDLE keeps the first handle, and the result registers take
+       the first read's result.
+   * - Revision B: a core reset during a path read
+     - The read is dropped and repeated with no side effect on the request
+       still high, once the core is running. The ring shows the result of
+       the read before the reset if its acknowledge reached the ring, or
+       else that of the repeated read (section 4.5).
+   * - Revision B: a ring reset during a path read
+     - The request is withdrawn, PATH_HANDLE and the result registers read
+       zero, and no result of the withdrawn read reaches them.
+   * - Revision B: both resets during a path read
+     - As for a ring reset. A write to PATH_HANDLE returns NOT_READY until
+       the core is running.

@@ -31,6 +31,11 @@ The block accepts one operation in every core cycle. An 800 Gb/s stream of
 800e9 / (148 x 8) = 675.7 Mpacket/s. One feedback event per four packets
 makes 844.6 Mop/s, which is 0.938 operations per cycle at 900 MHz.
 
+Revision B adds a path read, by which the ring reads the tag state of a row
+and one path's whole word. It is taken as a functional ECO on the kit-update
+block and signed off as the level ``hoolock_pse_path_read`` (section 11).
+Sections 1 to 10 describe revision A, which revision B keeps unchanged.
+
 2. Interfaces
 =============
 
@@ -51,7 +56,7 @@ in section 6.
 ================
 
 The ring's frames and status codes, the register map, the core-running flag
-and the three transfers between the clocks are given in *Hoolock-PSE path
+and the transfers between the clocks are given in *Hoolock-PSE path
 selector: interface*, section 4.
 
 5. Clocks and resets
@@ -770,3 +775,246 @@ The bench, coverage and mutants pass on the changed RTL as before (run
 route-7). About 450 registers of the RTL are gone, which synthesis had
 removed or merged anyway, so the netlist's area is unchanged (51.56% starting
 utilization, section 8.1).
+
+11. Revision B: path read
+=========================
+
+11.1 Function
+-------------
+
+Revision A updates srtt and ecn_frac for every path and keeps a tag word for
+every row, but no port shows them, and software cannot tell which
+destination holds a row. Revision B adds a path read. A ring write to
+PATH_HANDLE names a row and a path, and the block returns the row's tag valid
+bit and stored tag bits 23:0 and the path's whole 64-bit word in three ring
+registers. The behaviour at the ports and registers is given in
+*Hoolock-PSE path selector: interface*, sections 4.2, 4.4, 4.5 and 6.
+
+Revision B is taken as a functional ECO on the kit-update block, which is the
+block that the chip takes, and signed off as a third level,
+``hoolock_pse_path_read``, under the same limits. Revision A's RTL,
+constraints, bench and scripts stay as they are, so make still rebuilds
+``hoolock_pse`` and ``hoolock_pse_eco``. The change to the RTL, constraints,
+models and bench lives in ``eco/`` as patches, which make applies to a copy
+of the sources. No port, pin, macro or grid shape changes.
+
+The read is a sixth kind of operation of the pipeline (section 6), and a
+read flag travels with it from A to U. In A it presents the set of its row
+(handle[9:5]) to the four tag macros, and in T it loads the valid bit and
+tag bits 23:0 of way handle[4:3] into the tag part of the held result. A
+fill of its set in T ahead of it makes it wait in A and read the tags again,
+as any operation does, so it sees the filled tag. In R it presents its row
+to the state banks. S, P, Q and U then form the addressed word as they do
+for a feedback event: S merges the write of the operation four ahead, or
+takes the default row behind a fill, and P, Q and U take the whole written
+word of the operations three, two and one ahead, with the records of stale
+operations dropped. U loads that word into the held result. The read writes
+no bank, tag macro, pLRU bit, counter or output queue entry, and its record
+is empty, so no operation behind it merges anything from it. It takes no
+output credit and leaves the pipeline after U. The core raises the
+acknowledge once U has loaded the word.
+
+11.2 Slot choice
+----------------
+
+The core takes a path-read request only while it is running (interface,
+section 4.3). The table clear after a core reset drives the tag macros'
+address with the set being cleared, so a read taken during the clear would
+return the tag of another set. A taken read is pending until it enters, and
+it is taken once for each rising request level, as a catalog write is. Its
+wait count runs while it is pending and stops at 64. The arbiter of stage A
+then chooses among its sources in the order given below. Nothing enters
+during a fill hold.
+
+=====  =======================  ==============================================
+Order  Source                   Enters when
+=====  =======================  ==============================================
+1      catalog write, forced    it has waited 64 cycles
+2      path read, forced        it has waited 64 cycles and no catalog write
+                                is pending
+3      input queue              the core is running and the head can enter
+                                (a descriptor needs an output credit)
+4      catalog write            the slot is idle
+5      path read                the slot is idle and no catalog write is
+                                pending
+6      scanner                  the slot is idle, a credit is free and no
+                                catalog write or path read is pending
+=====  =======================  ==============================================
+
+A forced read stops the input queue for one cycle. One read takes one slot,
+and the scanner does not lose its visit, which enters in the next idle slot.
+
+11.3 Crossings and exceptions
+-----------------------------
+
+The path read is a fourth four-phase handshake of the snapshot's kind
+(interface, section 4.4). It adds the crossings below, each listed under
+``[[crossing]]`` in the level's sign-off configuration with its scheme.
+
+=====================  =================  ========================  ============
+Signal                 From               To                        Scheme
+=====================  =================  ========================  ============
+request                ring_clk register  first synchroniser stage  synchroniser
+                                          in core_clk
+acknowledge            core_clk register  first synchroniser stage  synchroniser
+                                          in ring_clk
+held handle, 10 bits   ring_clk           stage A's operation       qualified
+                       registers          muxes and the tag
+                                          macros' address
+held result, 89 bits   core_clk           the ring copy in          qualified
+                       registers          PATH_WORD0, PATH_WORD1
+                                          and PATH_TAG
+=====================  =================  ========================  ============
+
+Revision B's constraints add these paths to the bounds of section 9.1, at
+1.111 ns in mode func and 10 ns in mode shift, each with no hold check. The
+request and the acknowledge join the bounds on the other requests and
+acknowledges to their first stages. The handle and the result are held data
+qualified by the handshake, bounded at one core period with no hold check,
+as the held catalog entry and the held counters are. The handle is loaded
+by the accepted PATH_HANDLE write while the handshake is idle, the request
+rises after it and passes two core synchroniser stages before stage A reads
+the handle, and the handle does not change until the acknowledge has fallen.
+The result is loaded in T and U before the acknowledge rises, and the ring
+copies it at least two ring edges later, through the acknowledge's
+synchroniser. A bound of one core period keeps the skew of each bus well
+inside those two cycles, and a hold check between unrelated clocks has no
+meaning. Left timed, the handle path fails setup by about a nanosecond,
+because edges of the two clocks come within 1 ps of each other. The
+endpoints that each exception covers are counted as in section 9.1 and
+recorded with the level's run.
+
+11.4 ECO method
+---------------
+
+No tool computes a functional patch, so the ECO carries the resynthesised
+logic into the kit-update block's final database by script, in the steps
+below. New and resized cells obey the kit update's bans (section 9.5).
+
+1. The patched RTL is synthesised with the frozen synthesis script. That
+   netlist is the level's synthesised netlist (``files.synth``), so the
+   sign-off equivalence check compares the patched layout with it, and the
+   rtl check compares the layout with the patched RTL.
+2. For each endpoint whose logic differs between the frozen and the patched
+   netlist, its fan-in cone is copied into the kit-update block's final
+   database, where register names match. The endpoints are registers,
+   clock-gate enables, macro input pins and ports, because stage A drives
+   the tag macros' address and chip enable and the pipeline's clock-gate
+   enable with no register between. Gates that the copy leaves without a
+   load are removed.
+3. The new cells are placed from the data flow: the held result beside
+   stage U in the band north of the bank row, the ring copy and the held
+   handle beside the ring registers, the read flag beside its stages and
+   the slot choice beside the arbiter. They are legalised with every other
+   cell locked, so no existing cell moves.
+4. Each new register takes its clock from an ungated branch of its domain,
+   through a new leaf buffer, a new clock gate enabled by the register's own
+   load, or a few added pins on an ungated leaf with slew to spare. Most
+   registers beside stage U and in the ring sit on gated branches whose
+   enables a read does not raise (the leaf of ``last_fill`` behind
+   ``last_clk`` pulses only on a bank write), so a new register there would
+   not load. The new sinks are spread over several leaves, because 89
+   SDFHx1 clock pins add about 44 fF, which a single BUFx4 leaf drives at
+   about 85 ps at TT against the limit of 60 ps, and the kit-update block
+   already reads 54.6 ps. A new clock gate is listed under the level's
+   ``[frozen]`` except, with its reason.
+5. Each new flop except a synchroniser's first stage is a scan flop on a
+   chain of its own clock. The new core flops are dealt equally over chains
+   0 to 7, so that those chains still differ in length by at most one, and
+   the new ring flops join chain 8. Each is linked in at its chain's
+   nearest point.
+6. Only the changed nets are routed: new nets, nets whose pins changed, the
+   leaf clock nets that gain sinks, the scan links that new flops break and
+   the new branches of scan_en. The database is written as DEF and read into
+   a scratch session, in which all other nets become special nets with
+   their shapes as special wires, so the router can neither remove nor move
+   them. The changed nets are routed there and their wiring is spliced into
+   the patched database. Routing the whole block again, as kit-route does,
+   moves timing that the ECO did not touch (setup at SS went from +7.0 ps
+   after kit-repair to -20.4 ps in run route-11). Changed-net routing
+   inside the routed block stopped twice on pins without access points
+   (DRT-1231) and left 880 violations on run route-10's kit block, and the
+   router moves neighbours and clock trunks even when their wires are
+   marked as fixed. The method is tried on the kit-update block before the
+   rest of the ECO is built on it.
+7. Repair is run with the settings of section 9.4 on the updated kit's
+   extraction, and may size or buffer only new and changed cells.
+
+The new paths are short. The read flag joins the slot choice in A, and the
+held result loads from the word that U already forms, off the
+read-modify-write loop.
+
+The level ``hoolock_pse_path_read`` includes the same limits, times both
+modes on the updated kit's corners and lists the crossings of section 11.3.
+Its ``[frozen]`` table starts from the kit-update block's final database and
+keeps the ports, pins, pin order, outline, the placement of every cell that
+the patch does not remove, the clock tree apart from the new clock cells and
+sinks, and the V7, M8, V8 and M9 shapes. Its own goals are set on the frozen
+check's figures: ``cells_moved`` is 0, and ``nets_rerouted`` is no more than
+the number of nets that the patch changes.
+
+11.5 Budgets
+------------
+
+The estimates for the patch are given below. The measured figures are given
+in the run record of the level.
+
+===============================================  ===========================
+Item                                             Estimate
+===============================================  ===========================
+Flops, core_clk (held result, read flag from A   about 105
+to U, wait count, request synchroniser,
+acknowledge)
+Flops, ring_clk (ring copy, handle, request,     about 110
+acknowledge synchroniser)
+Flops in all                                     about 215
+Gates (slot choice, row and word select, ring    about 300
+read decode)
+Cell area                                        about 110 um2
+Share of the standard-cell rows                  0.8%
+===============================================  ===========================
+
+The flops take about 78 um2 as SDFHx1 (0.3645 um2 each) and the gates about
+32 um2. The macros and their halos leave 14,005 um2 of rows in the core (on
+the kit-update block's database), of which 110 um2 is 0.8%. Against the whole
+core of 19,606.1 um2 the patch adds 0.56 points to the utilization of
+section 8.1.
+
+11.6 Throughput
+---------------
+
+A read takes one slot, and reads back to back take at most one slot in 36, or
+2.8%, because each needs at least one ring frame and its idle cycle
+(interface, section 4.5). At the line rate's load of 0.938 operations per
+cycle (section 1), 6.2% of the slots are idle. Reads back to back and the
+scanner at the default PROBE_GAP of 256 cycles (0.4%) leave 3.0% of the slots
+for misses, so with a warm table all the descriptors and feedback events
+offered are accepted.
+
+The workload figure of 1,000 operations per 1,000 cycles has both inputs
+valid in every cycle, so no slot is idle. A read there waits 64 cycles,
+forces a slot and takes the place of one descriptor or feedback event, and
+the input queue, which stays full, does not make it up. Reads back to back
+come about once per 100 cycles at that load, which brings the figure to
+about 990, and one read in the window brings it to 999. The figure is
+therefore measured with no read in progress (bench run test=workload,
+unchanged), and a second run, test=path_read_load, offers 0.938 operations
+per cycle with reads back to back and must accept every operation offered.
+
+11.7 Verification and sign-off
+------------------------------
+
+The bench adds the run test=path_read. It reads every path of every row on
+a quiet pipeline, and reads in mid-traffic with feedback of each kind on the
+same path one, two, three and four operations ahead and with a fill of the
+row ahead. It writes PATH_HANDLE while a read is busy and while the core is
+not running, resets each domain in mid-read, and starts a read in the first
+cycle after each reset ends. Each result must equal the model's tag and word
+after the operations that entered before the read. The handshake model takes
+the fourth transfer with both resets, and the pipeline model takes the read
+operation, which must return the last written word of its path.
+
+``make signoff`` builds all three levels from a clean checkout, and revision
+B is released when all three give SIGNOFF PASS in one such run and the
+project's checks pass on the revision B layout, among them the clock-pin
+slew report, the floorplan check and the scan-shift simulation.
