@@ -39,6 +39,7 @@ function:
 -include scripts/checks.mk
 -include eco/kit_eco.mk
 -include eco/path_read.mk
+-include eco/path_read_layout.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
