@@ -55,3 +55,18 @@ path-read-function: path-read-source
 path-read-state-bench: path-read-source
 	$(MAKE) --no-print-directory -C $(PATH_READ_SRC) -f tb/bench.mk bench state-fault THREADS=$(PATH_READ_THREADS) \
 	  BENCH_DIR=$(PATH_READ_WORK)/bench
+
+# ------------------------------------------------------------------------------
+# Models
+# ------------------------------------------------------------------------------
+
+# Revision B's models run from the copy into a build folder of their own, so
+# that make model keeps revision A's results in build/model.
+PATH_READ_MODEL := $(PATH_READ_WORK)/model
+
+.PHONY: path-read-model path-read-model-faults
+path-read-model: path-read-source
+	$(MAKE) -C $(PATH_READ_SRC) -f model/model.mk model MODEL_BUILD=$(PATH_READ_MODEL)
+
+path-read-model-faults: path-read-source
+	$(MAKE) -C $(PATH_READ_SRC) -f model/model.mk model-faults MODEL_BUILD=$(PATH_READ_MODEL)

@@ -538,15 +538,20 @@ foreach net $removed_nets {
 }
 close $list
 
+# New cells are listed for the repair, which may size or buffer only them.
 set added 0
+set list [open $::env(RESULTS_DIR)/6_path_read_added.txt w]
 foreach inst [$block getInsts] {
   if {![dict exists $::before_cells [$inst getName]]} {
+    puts $list "[$inst getName] [[$inst getMaster] getName]"
     incr added
   }
 }
+close $list
 puts "Path read ECO: $added cells added, [llength $removed_cells] removed, $resized resized, 0 moved,\
   [llength $changed_nets] nets to route ([llength $removed_nets] nets removed)"
 
+global_connect
 write_db $::env(RESULTS_DIR)/6_path_read_patch.odb
 write_def $::env(RESULTS_DIR)/6_path_read_patch.def
 write_verilog $::env(RESULTS_DIR)/6_path_read_patch.v
