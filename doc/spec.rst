@@ -1010,9 +1010,37 @@ same path one, two, three and four operations ahead and with a fill of the
 row ahead. It writes PATH_HANDLE while a read is busy and while the core is
 not running, resets each domain in mid-read, and starts a read in the first
 cycle after each reset ends. Each result must equal the model's tag and word
-after the operations that entered before the read. The handshake model takes
-the fourth transfer with both resets, and the pipeline model takes the read
-operation, which must return the last written word of its path.
+after the operations that entered before the read. A second run,
+test=path_read_load, offers 0.938 operations per cycle for 20,000 cycles
+with PATH_HANDLE written back to back, and must accept every operation
+offered (``FIGURE path_read_load_accepted_pct``).
+
+Revision B's models run from the patched copy with ``make path-read-model``
+(section 7). The handshake model takes the fourth transfer with both resets.
+It checks what the held handle and the held result contain (this request's
+read, an earlier request's read, or none) rather than their values, and its
+progress properties are checked once the resets have stopped, so that a ring
+reset that only returns the handshake to idle cannot hide a read that never
+completes. The four transfers together did not finish within five minutes,
+so the model runs twice, once with the path read beside the configuration
+copy and the catalog write and once with the snapshot in its place. The
+model found one bound that the RTL must keep: a read must load its word in U
+within 10 core cycles of entering the pipeline (it takes 6). With 11, a
+read withdrawn by a ring reset could acknowledge the next request with the
+old result.
+
+The pipeline model takes the read as a sixth operation, entering as the
+fourth operation of a run on set 0, where the fills happen, and checks its
+tag as it leaves A and its word in U against the sequential reference, which
+is the last word written to its path. Reads on set 1, operations behind a
+read, reads back to back and the read's slot choice are left out, since the
+run with reads on every row took 221 s with too little margin under the five
+minutes. With four threads the pipeline model explores 5,273,163 states in
+158 s, and the two handshake runs 3,985,462 and 5,097,870 states in 80 s
+each. Each property was seen to fail once on a model broken for it (``make
+path-read-model-faults``), among them a read that ignores the record of the
+operation one, two or three ahead, a read that does not wait for a fill, and
+a core that takes a request before it runs.
 
 ``make signoff`` builds all three levels from a clean checkout, and revision
 B is released when all three give SIGNOFF PASS in one such run and the

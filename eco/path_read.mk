@@ -70,3 +70,16 @@ path-read-model: path-read-source
 
 path-read-model-faults: path-read-source
 	$(MAKE) -C $(PATH_READ_SRC) -f model/model.mk model-faults MODEL_BUILD=$(PATH_READ_MODEL)
+
+# ------------------------------------------------------------------------------
+# Early constraint checks of both ECO levels
+# ------------------------------------------------------------------------------
+
+# Neither ECO level is placed in CI, so each is held to its limits on its
+# synthesised netlist: the kit update on the frozen netlist, revision B on
+# the resynthesised one.
+.PHONY: eco-levels-early
+eco-levels-early: kit-update path-read-synth
+	$(MAKE) --no-print-directory synth
+	signoff run $(KIT_ECO_SIGNOFF) --early $(FLOW_RESULTS)/1_2_yosys.v -j $(PATH_READ_THREADS)
+	signoff run $(PATH_READ_SIGNOFF) --early $(PATH_READ_RESULTS)/1_2_yosys.v -j $(PATH_READ_THREADS)

@@ -267,10 +267,13 @@ stage-eco: stage-finish
 # results of another finished block. HANDOFF_KIT names the folder of an
 # updated kit that such a block was built on (slow.libs, typical.libs,
 # fast.libs and set_rc.tcl, as make kit-update writes them), and the views
-# then take its Liberty. Each set of views goes to handoff/HANDOFF_NAME.
+# then take its Liberty. HANDOFF_SDC_DIR names the folder of the block's
+# constraints, where they are not revision A's. Each set of views goes to
+# handoff/HANDOFF_NAME.
 HANDOFF_FROM    ?= $(FLOW_SIGNED)
 HANDOFF_NAME    ?= $(notdir $(abspath $(HANDOFF_FROM)))
 HANDOFF_KIT     ?=
+HANDOFF_SDC_DIR ?= $(CURDIR)/constraints
 HANDOFF          = $(FLOW_WORK)/handoff/$(HANDOFF_NAME)
 HANDOFF_WORK     = $(FLOW_WORK)/logs/asap7/hoolock_pse/handoff_$(HANDOFF_NAME)
 HANDOFF_CORNERS := slow typical fast
@@ -285,7 +288,7 @@ HANDOFF_LIBS = $(if $(HANDOFF_KIT), \
                  LAYER_PARASITICS_FILE=$(abspath $(HANDOFF_KIT))/set_rc.tcl, \
                  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
 
-HANDOFF_RUN = HOOLOCK_VIEWS=$(HANDOFF) HOOLOCK_VIEW_WORK=$(HANDOFF_WORK) \
+HANDOFF_RUN = HOOLOCK_VIEWS=$(HANDOFF) HOOLOCK_VIEW_WORK=$(HANDOFF_WORK) HOOLOCK_VIEW_SDC_DIR=$(HANDOFF_SDC_DIR) \
                 $(ORFS) RESULTS_DIR=$(abspath $(HANDOFF_FROM)) LOG_DIR=$(HANDOFF_WORK) \
                 CORNERS='$(HANDOFF_CORNERS)' $(HANDOFF_LIBS) \
                 run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
@@ -305,7 +308,7 @@ handoff:
 	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/hoolock_pse.gds
 	cp $(HANDOFF_FROM)/6_final.v $(HANDOFF)/hoolock_pse.v
 	cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF)/hoolock_pse.spef
-	grep -v '^set_driving_cell' constraints/hoolock_pse_func.sdc > $(HANDOFF_WORK)/views.sdc
+	grep -v '^set_driving_cell' $(HANDOFF_SDC_DIR)/hoolock_pse_func.sdc > $(HANDOFF_WORK)/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  HOOLOCK_VIEW_CORNER=$$corner $(call HANDOFF_RUN,handoff_views,handoff_$$corner) \
 	    > /dev/null || { tail -20 $(HANDOFF_WORK)/handoff_$$corner.log; exit 1; }; \

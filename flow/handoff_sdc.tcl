@@ -21,7 +21,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $views/hoolock_pse.spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(HOOLOCK_ROOT)/constraints/hoolock_pse_$mode.sdc
+read_sdc $::env(HOOLOCK_VIEW_SDC_DIR)/hoolock_pse_$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $views/hoolock_pse_$mode.sdc

@@ -9,6 +9,7 @@ CHECKS_ODB         ?= $(CURDIR)/build/flow/results/asap7/hoolock_pse/eco/6_final
 CHECKS_FAULT_ODB   ?= $(CHECKS_RESULTS)/3_place.odb
 CHECKS_CHAINS      ?= $(CHECKS_RESULTS)/scan_chains.csv
 CHECKS_NETLIST     ?=
+CHECKS_SOURCES     ?= $(CURDIR)
 CHECKS_SLVT_LIMIT  ?= 32
 CHECKS_THREADS     ?= 2
 CHECKS_NAME         = $(basename $(notdir $(CHECKS_ODB)))
@@ -55,7 +56,7 @@ checks-scan:
 	  $(CHECKS_WORK)/scan_shift/$$(basename $${netlist%.*})
 
 checks-reset:
-	@scripts/reset_x.sh $(CURDIR) $(CHECKS_WORK)/reset_x/rtl
+	@scripts/reset_x.sh $(CHECKS_SOURCES) $(CHECKS_WORK)/reset_x/$(if $(filter $(CURDIR),$(CHECKS_SOURCES)),rtl,$(notdir $(CHECKS_SOURCES)))
 
 checks-vt:
 	@mkdir -p $(CHECKS_WORK)/vt
@@ -174,7 +175,7 @@ checks-reset-faults:
 	  name=$$(basename $${case%.sed}); \
 	  copy=$(CHECKS_WORK)/faults/reset-$$name; \
 	  rm -rf $$copy; mkdir -p $$copy/src; \
-	  cp -r rtl models $$copy/src/; \
+	  cp -r rtl models design.json $$copy/src/; \
 	  sed -i -f $$case $$copy/src/rtl/$$name.sv; \
 	  ! cmp -s rtl/$$name.sv $$copy/src/rtl/$$name.sv || { echo "fault reset/$$name: the RTL did not change"; exit 1; }; \
 	  if scripts/reset_x.sh $$copy/src $$copy/run > $$copy/check.log 2>&1; then \

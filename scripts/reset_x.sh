@@ -24,7 +24,7 @@ fail() {
 for tool in yosys iverilog vvp python3; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
-[ -r "$root/design.json" ] || fail "$root/design.json is missing"
+[ -r "$sources/design.json" ] || fail "$sources/design.json is missing"
 mkdir -p "$work" || fail "cannot create $work"
 
 python3 -c '
@@ -33,7 +33,7 @@ design = json.load(open(sys.argv[1]))
 print(design["top"])
 print(" ".join(design["macros"]))
 print(" ".join(design["files"]))
-' "$root/design.json" > "$work/design.txt" 2> "$work/design.log" \
+' "$sources/design.json" > "$work/design.txt" 2> "$work/design.log" \
     || fail "design.json has no top, macros or files"
 { read -r top; read -r macros; read -r files; } < "$work/design.txt"
 
