@@ -146,6 +146,7 @@ set ::new_registers {}
 set ::new_gates {}
 set reclocked {}
 set endpoints {}
+set substitutions {}
 foreach line $plan {
   switch [lindex $line 0] {
     cell {
@@ -186,14 +187,72 @@ foreach line $plan {
     endpoint {
       lappend endpoints [lrange $line 1 end]
     }
+    substitute {
+      lappend substitutions [lrange $line 1 end]
+    }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Substitutions
+# ------------------------------------------------------------------------------
+
+# A substituted net hands the loads of revision A to the new net, also where
+# the repairs put buffers between. Any other load (a clone, or a net merged
+# with a removed buffer's) might read the old function, so it stops the
+# patch. The buffers, and the driver once nothing else reads it, go to the
+# sweep.
+set sweep {}
+foreach substitution $substitutions {
+  lassign $substitution name target loads
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 963 "The block has no net $name to substitute."
+  }
+  set target [reference_net $target]
+  set listed [dict create]
+  foreach {inst pin} $loads {
+    dict incr listed $inst
+  }
+  set carriers [list $net]
+  set moved [dict create]
+  for {set index 0} {$index < [llength $carriers]} {incr index} {
+    set carrier [lindex $carriers $index]
+    foreach iterm [$carrier getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {[lsearch -exact $::new_cells $inst] >= 0} continue
+      if {![dict exists $listed $inst_name] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend carriers [[$inst findITerm Y] getNet]
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        utl::error FLW 964 "$name reaches the clock pin of $inst_name."
+      }
+      if {![dict exists $listed $inst_name]} {
+        utl::error FLW 966 "$inst_name reads $name in the block but not in revision A."
+      }
+      $iterm disconnect
+      $iterm connect $target
+      dict incr moved $inst_name
+    }
+  }
+  dict for {inst count} $listed {
+    if {![dict exists $moved $inst] || [dict get $moved $inst] < $count} {
+      utl::error FLW 965 "$inst does not read $name in the block."
+    }
+  }
+  foreach carrier $carriers {
+    lappend sweep [list net [$carrier getName]]
+  }
+}
+puts "Substitutions: [llength $substitutions] nets given new drivers"
 
 # ------------------------------------------------------------------------------
 # Endpoints
 # ------------------------------------------------------------------------------
 
-set sweep {}
 set port_buffers 0
 foreach endpoint $endpoints {
   set kind [lindex $endpoint 0]
