@@ -343,7 +343,42 @@ The figures of sections 2 to 8 are the frozen block's. The updated block's
 views are written from the same outline and pins, so its abstract is the
 frozen block's.
 
-10. Open items
+10. Revision B
+==============
+
+Revision B adds a path read over the ring, taken as a functional ECO on the
+kit-update block and signed off as the level ``hoolock_pse_path_read``
+(specification, section 11). The outline, pins, pin order, macros and power
+grid are the kit-update block's, so the abstract does not change, and no
+port is added. Software sees four new registers and STATUS bit 4, given in
+the table below (interface, sections 4.2 and 4.5).
+
+===========  ============  ======  ==========================================
+Address      Name          Access  Content
+===========  ============  ======  ==========================================
+16'h0050     PATH_HANDLE   RW      [9:0] handle (row in 9:3, path in 2:0); a
+                                   write starts a read
+16'h0051     PATH_WORD0    RO      path word [31:0] of the last read
+16'h0052     PATH_WORD1    RO      path word [63:32] of the last read
+16'h0053     PATH_TAG      RO      [31] tag valid, [23:0] stored tag bits
+16'h0001     STATUS        RO      bit 4: path read busy
+===========  ============  ======  ==========================================
+
+A read is a fourth four-phase handshake between ring_clk and core_clk. Its
+request and acknowledge each enter a two-stage synchroniser. The 10-bit held
+handle (ring_clk registers) reaches stage A's registers and the tag macros'
+address, and the 89-bit held result (core_clk registers) reaches its copy in
+the ring registers. Both are held data qualified by the handshake, and the
+level's constraints bound each at one core period with no hold check, as
+for the other transfers (specification, section 11.3). A chip that times the
+block flat must keep these bounds.
+
+The chip takes revision B's block. Its views are written by ``make
+path-read-handoff``, which times it with the updated Liberty and the
+patched constraints, to ``build/flow/handoff/path_read``, with the same files
+as in section 2. Its SDC of each mode holds the patched exceptions.
+
+11. Open items
 ==============
 
 No item is pending: ``signoff/pending`` went with its last row. Both levels

@@ -26,14 +26,18 @@ step() {
 # Function and flow, side by side
 # ----------------------------------------------------------------------------
 
-# The bench with coverage and mutants runs beside the flow.
+# The bench with coverage and mutants of both revisions runs beside the flow.
+# Both jobs read revision B's patched copy, so it is laid once beforehand.
 mkdir -p build/ci
+step path-read-source make path-read-source > build/ci/source.log 2>&1 || { cat build/ci/source.log; exit 1; }
 {
     step function make function THREADS=4 \
-        && step state-bench make -f tb/bench.mk bench state-fault THREADS=4
+        && step state-bench make -f tb/bench.mk bench state-fault THREADS=4 \
+        && step path-read-function make path-read-function PATH_READ_THREADS=4 \
+        && step path-read-state-bench make path-read-state-bench PATH_READ_THREADS=4
 } > build/ci/function.log 2>&1 &
 function_pid=$!
-step flow make flow-ci flow-check-faults kit-eco-faults NUM_CORES=8 > build/ci/flow.log 2>&1 &
+step flow make flow-ci flow-check-faults kit-eco-faults eco-levels-early NUM_CORES=8 > build/ci/flow.log 2>&1 &
 flow_pid=$!
 
 wait $function_pid

@@ -2,10 +2,11 @@
 # hoolock_pse_path_read.toml : sign-off configuration of revision B
 # ============================================================================
 
-# The block's changes beyond the frozen table below (removed gates and new
-# clock cells and sinks, and the number of nets that the patch changed) are
-# written by the ECO itself into the second file.
-include = "signoff/hoolock_pse.limits.toml"
+# The second file holds the ECO's changes to the frozen block (the gates that
+# it removes, its new clock cells and registers) and the number of nets that
+# it changes. The ECO writes it, and [[rebuilt]] below holds the committed
+# copy to the one just built.
+include = ["signoff/hoolock_pse.limits.toml", "signoff/hoolock_pse_path_read.frozen.toml"]
 design  = "build/path_read/design.json"
 
 # The block has about 70,000 cells after the tree and repair, so every
@@ -17,7 +18,7 @@ patience = 3
 [vars]
 kit_odb = "build/flow/results/asap7/hoolock_pse/kit_eco/6_final.odb"
 synth   = "build/flow/results/asap7/hoolock_pse/path_read/1_2_yosys.v"
-layout  = "build/flow/results/asap7/hoolock_pse/path_read_eco"
+layout  = "build/flow/results/asap7/hoolock_pse/path_read"
 
 [files]
 synth = "$synth"
@@ -63,6 +64,10 @@ reason = "the path read is a functional ECO: the gates that it leaves dead are r
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[rebuilt]]
+committed = "signoff/hoolock_pse_path_read.frozen.toml"
+built     = "$layout/frozen.toml"
 
 # ----------------------------------------------------------------------------
 # Modes
