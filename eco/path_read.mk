@@ -46,7 +46,7 @@ PATH_READ_SIGNOFF := signoff/hoolock_pse_path_read.toml
 PATH_READ_THREADS ?= 4
 
 .PHONY: path-read-function path-read-state-bench
-path-read-function: path-read-source
+path-read-function: path-read-source kit-update
 	signoff run $(PATH_READ_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(PATH_READ_THREADS) \
 	  --out $(BUILD)/signoff/path_read_function
 

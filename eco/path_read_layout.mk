@@ -88,10 +88,16 @@ PATH_READ_ORFS = $(ORFS) FLOW_VARIANT=$(PATH_READ_VARIANT) NUM_CORES=$(PATH_READ
 # New cells are moved, within the reach (um), off sites whose pins would lie
 # under held M1 or M2 wires; held nets that still meet one are released and
 # routed with the changed nets. The route runs again, up to the number of
-# attempts, when the router names more held nets in its violations.
+# attempts, when the router names more held nets in its violations. The
+# first attempt stops early, since a violation against a held wire does not
+# clear however long the router runs; the later ones, with those nets
+# released, take the router's full number of iterations. On the trial of run
+# path-read-1 the first attempt still fell by about 20% an iteration when it
+# stopped (457, 343, 283).
 export HOOLOCK_PATH_READ_REACH    = 10
 PATH_READ_ROUTE_ATTEMPTS          = 3
 PATH_READ_ROUTE_ITERATIONS        = 10
+PATH_READ_ROUTE_LATER_ITERATIONS  = 64
 PATH_READ_ROUTE_WORK             := $(PATH_READ_WORK)/route
 
 # One route round: the database HOOLOCK_PATH_READ_ODB, its changed nets
@@ -100,7 +106,8 @@ path_read_route_round = rm -rf $(PATH_READ_ROUTE_WORK) && mkdir -p $(PATH_READ_R
   HOOLOCK_PATH_READ_START=$(PATH_READ_FROM)/6_final.odb HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) \
     $(PATH_READ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/path_read_clear.tcl RUN_LOG_NAME_STEM=$(1)_clear && \
   for attempt in $$(seq 1 $(PATH_READ_ROUTE_ATTEMPTS)); do \
-    HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) DETAILED_ROUTE_END_ITERATION=$(PATH_READ_ROUTE_ITERATIONS) \
+    iterations=$(PATH_READ_ROUTE_LATER_ITERATIONS); [ $$attempt -gt 1 ] || iterations=$(PATH_READ_ROUTE_ITERATIONS); \
+    HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) DETAILED_ROUTE_END_ITERATION=$$iterations \
       $(PATH_READ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/path_read_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$attempt \
       && break; \
     grep -q 'held nets released' $(PATH_READ_LOGS)/$(1)_route_$$attempt.log \
@@ -205,7 +212,7 @@ endef
 
 PATH_READ_SETTINGS = $(HOOLOCK_PATH_READ_PLACE) $(HOOLOCK_PATH_READ_LEAF_REACH) $(HOOLOCK_PATH_READ_LEAF_SINKS) \
                      $(HOOLOCK_PATH_READ_CLOCK_BUFFER) $(HOOLOCK_PATH_READ_REACH) $(PATH_READ_ROUTE_ATTEMPTS) \
-                     $(PATH_READ_ROUTE_ITERATIONS)
+                     $(PATH_READ_ROUTE_ITERATIONS) $(PATH_READ_ROUTE_LATER_ITERATIONS)
 
 # The kit-update block is brought up to date first, unless another one is
 # named.

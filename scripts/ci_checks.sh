@@ -27,9 +27,10 @@ step() {
 # ----------------------------------------------------------------------------
 
 # The bench with coverage and mutants of both revisions runs beside the flow.
-# Both jobs read revision B's patched copy, so it is laid once beforehand.
+# Both jobs read revision B's patched copy and the updated kit, which the ECO
+# levels' corners name, so both are written once beforehand.
 mkdir -p build/ci
-step path-read-source make path-read-source > build/ci/source.log 2>&1 || { cat build/ci/source.log; exit 1; }
+step sources make path-read-source kit-update > build/ci/sources.log 2>&1 || { cat build/ci/sources.log; exit 1; }
 {
     step function make function THREADS=4 \
         && step state-bench make -f tb/bench.mk bench state-fault THREADS=4 \
@@ -45,7 +46,7 @@ function_status=$?
 wait $flow_pid
 flow_status=$?
 
-cat build/ci/function.log build/ci/flow.log
+cat build/ci/sources.log build/ci/function.log build/ci/flow.log
 for status in $function_status $flow_status; do
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
