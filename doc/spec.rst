@@ -895,13 +895,21 @@ below. New and resized cells obey the kit update's bans (section 9.5).
    netlist is the level's synthesised netlist (``files.synth``), so the
    sign-off equivalence check compares the patched layout with it, and the
    rtl check compares the layout with the patched RTL.
-2. For each endpoint whose logic differs between the frozen and the patched
-   netlist, its fan-in cone is copied into the kit-update block's final
-   database, where register names match. The endpoints are registers,
-   clock-gate enables, macro input pins and ports, because stage A drives
-   the tag macros' address and chip enable and the pipeline's clock-gate
-   enable with no register between. Gates that the copy leaves without a
-   load are removed.
+2. Each endpoint of the patched netlist (register inputs, clock-gate
+   enables, macro input pins and ports) is compared with the frozen
+   netlist's: equal structure counts as unchanged, different simulation
+   values as changed, and ABC proves the rest; an endpoint left unproven
+   counts as changed. The logic that a changed endpoint needs is copied
+   into the kit-update block's final database, where register names match,
+   and cut at any database net that ABC proves equal to a net of it, or to
+   its complement (through one inverter). Where a revision B net can stand
+   for a revision A net at that net's loads and ABC proves that this
+   mends the changed endpoints behind it and breaks no other, only that
+   net's logic is copied. The endpoints include macro input pins,
+   clock-gate enables and ports, because stage A drives the tag macros'
+   address and chip enable and the pipeline's clock-gate enable with no
+   register between. Gates that the copy leaves without a load are
+   removed.
 3. The new cells are placed from the data flow: the held result beside
    stage U in the band north of the bank row, the ring copy and the held
    handle beside the ring registers, the read flag beside its stages and
@@ -917,7 +925,10 @@ below. New and resized cells obey the kit update's bans (section 9.5).
    SDFHx1 clock pins add about 44 fF, which a single BUFx4 leaf drives at
    about 85 ps at TT against the limit of 60 ps, and the kit-update block
    already reads 54.6 ps. A new clock gate is listed under the level's
-   ``[frozen]`` except, with its reason.
+   ``[frozen]`` except, with its reason. A new register that the RTL puts
+   behind an existing clock gate takes that gate's leaves: eight bits of
+   U's word, which revision A's synthesis dropped and the read needs, sit
+   behind U's row gate, which a read raises as every live operation does.
 5. Each new flop except a synchroniser's first stage is a scan flop on a
    chain of its own clock. The new core flops are dealt equally over chains
    0 to 7, so that those chains still differ in length by at most one, and
@@ -935,10 +946,27 @@ below. New and resized cells obey the kit update's bans (section 9.5).
    inside the routed block stopped twice on pins without access points
    (DRT-1231) and left 880 violations on run route-10's kit block, and the
    router moves neighbours and clock trunks even when their wires are
-   marked as fixed. The method is tried on the kit-update block before the
-   rest of the ECO is built on it.
-7. Repair is run with the settings of section 9.4 on the updated kit's
-   extraction, and may size or buffer only new and changed cells.
+   marked as fixed.
+
+   A new cell legalised into filler space lies under the held M1 and M2
+   wires that the old route laid across that space, and SDFHx1 draws pins
+   and obstructions on five of the seven M2 tracks of its row, so only the
+   held net could mend such a short. Before the route, each new cell is
+   therefore moved, within 10 um, to the free place that meets the fewest
+   held wires over its pins and obstructions and leaves each M1 pin one M2
+   landing, and a held net that still meets one is released and routed with
+   the changed nets. A held net that the router names in a violation that
+   it cannot mend is released too, and the route runs again, at most three
+   times; the first attempt stops after ten iterations and the later ones
+   take the router's full number. Every released net is listed with the
+   ECO's results (record of run path-read-1).
+7. The routed block is extracted with the updated rules and repaired with
+   the settings of section 9.4, on that extraction, with placement
+   estimates for the nets that the repair changes. Only cells that the
+   patch added may be sized or buffered, and only on nets that it changed;
+   every other cell and net is marked do-not-touch. The nets that the
+   repair changes are routed by step 6 again, and the block is finished
+   with the flow's final report, which extracts it once more.
 
 The new paths are short. The read flag joins the slot choice in A, and the
 held result loads from the word that U already forms, off the

@@ -11,7 +11,10 @@ probe requests in idle slots. Registers are reached over an 8-bit ring on a
 250 MHz clock of its own. The block is the flat level `hoolock_pse` in ASAP7
 with 13 SRAM macros, and the weighted pick spans pipeline stages P and Q
 (specification, section 6). The kit update is taken by ECO on the frozen
-block as the second level, `hoolock_pse_eco`.
+block as the second level, `hoolock_pse_eco`. Revision B adds a path
+read over the ring, taken as a functional ECO on the kit-update block and
+signed off as the third level, `hoolock_pse_path_read`; it is not yet
+released (see "Revision B" below).
 
 ![Routed kit-update block (level hoolock_pse_eco), run route-11, release 1.1](runs/route-11_hoolock_pse_eco_routed.png)
 
@@ -84,6 +87,42 @@ kit-update ECO's setup at SS from +7.0 ps to -20.4 ps, which kit-swap's
 flat, with its own port drive and clock arrival, should check hold inside
 it again.
 
+## Revision B
+
+Revision A stores srtt and ecn_frac for every path, but no port shows them,
+and software cannot tell which destination holds a row. Revision B adds a
+path read: a ring write to PATH_HANDLE names a row and a path, and the
+block returns the row's tag state and the path's 64-bit word in PATH_WORD0,
+PATH_WORD1 and PATH_TAG, with STATUS bit 4 busy meanwhile (interface,
+sections 4.2 and 4.5; specification, section 11). The read is a fourth
+four-phase handshake between the clocks and one more kind of pipeline
+operation, which takes an idle slot or forces one after 64 cycles and
+writes nothing. No port, pin, macro or grid shape changes.
+
+Revision A's RTL, constraints, bench, models and flow stay as they are, so
+`make signoff` still builds both released levels as run route-11 did.
+Revision B lives in `eco/path_read/` as patches of the RTL, constraints,
+models and bench, which `make path-read-source` applies to a copy under
+`build/path_read/src`, and in the ECO's scripts (`eco/path_read_*`). The
+ECO resynthesises the patched RTL with the frozen script, copies the logic
+of every changed endpoint into the kit-update block's final database with
+proven substitutions, removes the gates left dead, places the new cells
+with every other cell locked, hangs the new registers on ungated clock
+branches and deals them over the scan chains, routes only the changed nets
+with every other net held as special wires, repairs only the new cells,
+and finishes the block (`make path-read-eco`; specification, section 11.4).
+`make signoff` now builds all three levels and runs the sign-off command
+and the project's checks on each.
+
+Revision B is not signed off. Its function checks pass (`make
+path-read-function`, and in CI on every landing), and its models pass
+(`make path-read-model`). The layout has so far been tried only on a copy
+of run route-11's build (run path-read-1, `runs/path-read-1.rst`): the
+patch adds 996 cells and removes 286, and the held-wire route of its 1,690
+changed nets had not converged when this was written, so no revision B
+layout, sign-off or release 1.2 exists yet. What stays open is listed in
+that record.
+
 ## Targets and results
 
 Each figure names the run and commit that produced it (see `runs/runs.rst`).
@@ -93,29 +132,29 @@ the ECO stage's database for `hoolock_pse` and on the kit-update ECO's for
 `hoolock_pse_eco`; the same figures came from `signoff run --release` on
 that build. Release 1.0's figures are in `runs/route-8.rst`.
 
-| Target | Specification | `hoolock_pse` (frozen), release 1.1 | `hoolock_pse_eco` (kit update), release 1.1 |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0136 ns (TT +0.191, FF +0.267) | +0.0053 ns (TT +0.183, FF +0.263) |
-| Placed timing within about 5% | WNS >= -0.056 ns | -0.0304 ns (flow's placement report in CI at commit 16cb6c8, on a placement identical to run route-11's) | |
-| Hold, both modes, SS TT FF | >= 0 | +0.0077 ns at FF, +0.017 ns at TT, +0.023 ns at SS | +0.0050 ns at FF, +0.016 ns at TT, +0.029 ns at SS |
-| Clock-pin slew at TT | <= 60 ps | 40.9 ps, 0 of 6,825 pins over (finish stage, before the ECO: 54.3 ps) | 54.6 ps, 0 of 6,825 pins over |
-| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | core_clk 0.036 ns at SS, 0.025 at TT, 0.019 at FF | core_clk 0.032 ns at SS, 0.023 at TT, 0.018 at FF |
-| Data slew (Liberty limit) | <= 320 ps | 274 ps at SS, 0 pins over | 273 ps at SS, 0 pins over |
-| Outline and starting utilization | 1.6:1 at 54%, fixed at the freeze | die 182.736 x 114.210 um; 54.10% at the freeze (run place-3, commit a373529), 51.56% now | same outline and macros |
-| Cells | about 50,000 | 45,575 synthesised, 53,502 placed | 53,586 placed |
-| SLVT share | <= 32% of cells | 20.90% of 53,502 (project check) | 21.28% of 53,586 (project check) |
-| Signal layers | M1 to M7 | no signal wire above M7 | no signal wire above M7 |
-| Full scan with clock gating | 9 chains | 9 chains of 752 to 798 flops, flushed on the final netlist; each scan port buffered | the same 9 chains, flushed (project check) |
-| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the ECO stage's detailed router ended with 0 violations | sign-off routing, DRC and LVS pass; kit-route's detailed router ended with 0 violations |
-| RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (7 of 7 items; the same compare point on random cycles) |
-| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS |
-| Power with the workload | reported | 81.3 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate |
-| Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances among 124,406; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) |
-| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | 1,000 |
-| Latency | <= 11 cycles | 10 cycles, asserted on 88 isolated descriptors | 10 cycles |
-| Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | 10 of 10 runs pass, and on the netlist (gatesim) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | 99.7% of lines, 97.9% of branches |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in run record bench-4) | 29 of 30, 18 of 20 |
+| Target | Specification | `hoolock_pse` (frozen), release 1.1 | `hoolock_pse_eco` (kit update), release 1.1 | `hoolock_pse_path_read` (revision B, not released) |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +0.0136 ns (TT +0.191, FF +0.267) | +0.0053 ns (TT +0.183, FF +0.263) | no layout yet (run path-read-1) |
+| Placed timing within about 5% | WNS >= -0.056 ns | -0.0304 ns (flow's placement report in CI at commit 16cb6c8, on a placement identical to run route-11's) | | no layout yet (run path-read-1) |
+| Hold, both modes, SS TT FF | >= 0 | +0.0077 ns at FF, +0.017 ns at TT, +0.023 ns at SS | +0.0050 ns at FF, +0.016 ns at TT, +0.029 ns at SS | no layout yet (run path-read-1) |
+| Clock-pin slew at TT | <= 60 ps | 40.9 ps, 0 of 6,825 pins over (finish stage, before the ECO: 54.3 ps) | 54.6 ps, 0 of 6,825 pins over | no layout yet (run path-read-1) |
+| Port registers near the mean clock arrival | within 5% of the period (0.056 ns) | core_clk 0.036 ns at SS, 0.025 at TT, 0.019 at FF | core_clk 0.032 ns at SS, 0.023 at TT, 0.018 at FF | no layout yet (run path-read-1) |
+| Data slew (Liberty limit) | <= 320 ps | 274 ps at SS, 0 pins over | 273 ps at SS, 0 pins over | no layout yet (run path-read-1) |
+| Outline and starting utilization | 1.6:1 at 54%, fixed at the freeze | die 182.736 x 114.210 um; 54.10% at the freeze (run place-3, commit a373529), 51.56% now | same outline and macros | no layout yet (run path-read-1) |
+| Cells | about 50,000 | 45,575 synthesised, 53,502 placed | 53,586 placed | no layout yet (run path-read-1) |
+| SLVT share | <= 32% of cells | 20.90% of 53,502 (project check) | 21.28% of 53,586 (project check) | no layout yet (run path-read-1) |
+| Signal layers | M1 to M7 | no signal wire above M7 | no signal wire above M7 | no layout yet (run path-read-1) |
+| Full scan with clock gating | 9 chains | 9 chains of 752 to 798 flops, flushed on the final netlist; each scan port buffered | the same 9 chains, flushed (project check) | no layout yet (run path-read-1) |
+| Routing, DRC, LVS | clean | sign-off routing, DRC and LVS pass; the ECO stage's detailed router ended with 0 violations | sign-off routing, DRC and LVS pass; kit-route's detailed router ended with 0 violations | no layout yet (run path-read-1) |
+| RTL against netlist | proved equal | passes (7 of 7 items; one compare point rests on 20,000 random cycles) | passes (7 of 7 items; the same compare point on random cycles) | no layout yet (run path-read-1) |
+| Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS | no layout yet (run path-read-1) |
+| Power with the workload | reported | 81.3 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate | no layout yet (run path-read-1) |
+| Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances among 124,406; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) | no layout yet (run path-read-1) |
+| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | 1,000 | 1,000 (bench run test=workload, no read in progress); test=path_read_load accepts 100% of 18,760 operations offered at 0.938 per cycle with reads back to back (signoff run, commit 46a7853) |
+| Latency | <= 11 cycles | 10 cycles, asserted on 88 isolated descriptors | 10 cycles | 10 cycles (same bench assertion) |
+| Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | 10 of 10 runs pass, and on the netlist (gatesim) | 12 of 12 runs pass on RTL, among them test=path_read and test=path_read_load (signoff run, commit 46a7853); netlist not yet run |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | 99.7% of lines, 97.9% of branches | 99.7% of lines, 98.1% of branches (signoff run, commit 46a7853) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in run record bench-4) | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 (signoff run, commit 46a7853; the two survivors are those traced in run record bench-4); two mutants of the read's capture and slot choice planted as faults are caught by the bench |
 
 ## Use
 
@@ -125,7 +164,7 @@ Verilator and Icarus Verilog. `rumur` (Debian) is needed for `make model` only.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: function checks with coverage and mutants, the project's bench with its comparison of the stored path words and that comparison's fault case, the flow through placement with its checks and fault cases, and the kit-update checks on planted faults |
+| `make test` | the test command: function checks with coverage and mutants of both revisions, the project's bench of both revisions with its comparison of the stored path words and that comparison's fault case, the flow through placement with its checks and fault cases, the kit-update checks on planted faults, and the early constraint checks of both ECO levels |
 | `make bench` | `signoff run` of lock, design and bench |
 | `make function` | lock, design, bench, coverage and mutants |
 | `make -f tb/bench.mk bench`, `make -f tb/bench.mk state-fault` | the bench built with the bank taps, which compare every stored path word with the model, and that comparison failing on an RTL copy whose ack drops the srtt update |
@@ -142,8 +181,14 @@ Verilator and Icarus Verilog. `rumur` (Debian) is needed for `make model` only.
 | `make kit-eco-signoff`, `make kit-eco-capacitance` | `signoff run` of `signoff/hoolock_pse_eco.toml`, and the extracted capacitance of one net a layer before and after the update |
 | `make exception-counts EXCEPTION_ODB=...` | the endpoints that each path exception covers on a routed block, by mode (specification, section 9.1) |
 | `make checks`, `make checks-faults` | the project's own checks (scan shift, reset, SLVT share, floorplan), and their fault cases |
-| `make signoff` | rebuild to GDS and through the ECO stage, the clock report, the hand-off views, the kit-update ECO and its views, `signoff run` of both levels and the project's checks on both databases |
-| `make model` | the Murphi models of the pipeline and the crossings |
+| `make signoff` | rebuild to GDS and through the ECO stage, the clock report, the hand-off views, the kit-update ECO and its views, revision B's ECO and its views, and `signoff run` of all three levels with the project's checks on each database; each level's sign-off runs beside the next level's ECO, with its output in `build/signoff/logs` |
+| `make path-read-source` | revision B's sources: a copy of the RTL, bench, models and constraints with the patches of `eco/path_read/` applied, in `build/path_read/src`, and its design file |
+| `make path-read-function`, `make path-read-state-bench`, `make path-read-model` | revision B's function checks (lock, design, bench, coverage, mutants), its bench with the stored-word comparison, and its Murphi models |
+| `make path-read-eco` | revision B's ECO on the kit-update block, to GDS (variant `path_read`): resynthesis, changed cones and patch, held-wire route, repair and final stage |
+| `make path-read-handoff`, `make path-read-checks`, `make path-read-signoff` | revision B's hand-off views, the project's checks and the kit update's checks on its layout with its clock report, and `signoff run` of `signoff/hoolock_pse_path_read.toml` |
+| `make path-read-frozen` | copies the ECO's frozen exceptions and rerouted-net bound into `signoff/hoolock_pse_path_read.frozen.toml` (generated; the sign-off command compares the committed copy with the built one) |
+| `make eco-levels-early` | `signoff run --early` of both ECO levels on their synthesised netlists |
+| `make model` | the Murphi models of the pipeline and the crossings (revision A) |
 | `make picture` | the layout picture in `runs/` |
 | `python3 scripts/view_tables.py build/flow/handoff/eco/hoolock_pse_CORNER.lib` | the clock-tree and port figures of the hand-off views, as the integration notes give them |
 
