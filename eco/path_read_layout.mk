@@ -90,14 +90,14 @@ PATH_READ_ORFS = $(ORFS) FLOW_VARIANT=$(PATH_READ_VARIANT) NUM_CORES=$(PATH_READ
 # routed with the changed nets. The route runs again, up to the number of
 # attempts, when the router names more held nets in its violations. The
 # first attempt stops early, since a violation against a held wire does not
-# clear however long the router runs; the later ones, with those nets
-# released, take the router's full number of iterations. On the trial of run
-# path-read-1 the first attempt still fell by about 20% an iteration when it
-# stopped (457, 343, 283).
+# clear however long the router runs, and the later ones, with those nets
+# released, take more iterations. In run path-read-1 the first attempt still
+# fell by about 20% an iteration when it stopped at ten (457, 343, 283), and
+# the second reached 22 at its fifteenth and then stayed between 10 and 27.
 export HOOLOCK_PATH_READ_REACH    = 10
 PATH_READ_ROUTE_ATTEMPTS          = 3
 PATH_READ_ROUTE_ITERATIONS        = 10
-PATH_READ_ROUTE_LATER_ITERATIONS  = 64
+PATH_READ_ROUTE_LATER_ITERATIONS  = 30
 PATH_READ_ROUTE_WORK             := $(PATH_READ_WORK)/route
 
 # One route round: the database HOOLOCK_PATH_READ_ODB, its changed nets

@@ -17,6 +17,15 @@ ECO's start is the block that a release run builds. The ECO ran with eight
 threads, beside other runs for most of the time. Its scripts changed
 during the trial, and each figure below names the version that gave it.
 
+Revision B's function checks ran in CI on a fresh clone of commit df02bfb
+(``.ci/run`` with an empty HOME, "2 passed, 0 failed" in 17 min 15 s):
+lock, design, all 12 bench runs (among them test=path_read and
+test=path_read_load, which accepted 100% of 18,760 operations offered),
+coverage at 99.7% of lines and 98.1% of branches, and mutants at 29 of 30
+and 19 of 20 in control logic. The two survivors are the pLRU reset bit and
+the reset value of ``last_valid`` that run record bench-4 traces. The
+stored-word bench of revision B passed all 12 runs and its fault case.
+
 2. Patch
 ========
 
@@ -105,4 +114,72 @@ which led to the second version. On the second version (1,690 changed
 nets) the clear step moved 261 of 996 cells and released 162 held nets.
 The first attempt, stopped at ten iterations, went 11,160, 2,814, 2,230,
 1,216, 843, 605, 547, 474, 457, 343, 283 and released 39 more held nets
-that its report named.
+that its report named (201 released in all, against 52,889 held). The
+second attempt, routing 1,891 nets with the router's full 64 iterations,
+went 10,669, 2,772, 2,212, 870, 558, 394, 316, 234, 210, 182, 147, 127, 90,
+30, 22 and then stayed between 8 and 27 for the next forty iterations
+(11 at its 53rd), about 17 GB at eight threads. Iterations took about four
+minutes while violations were in the thousands and under one minute below
+a hundred. The policy of the make stage was then set to ten iterations for
+the first attempt and thirty for the later ones.
+
+4. Logic checks on the patched database
+=======================================
+
+The sign-off command's logic checks need no routing, so they ran on the
+second version's patched database before the route (``signoff run
+signoff/hoolock_pse_path_read.toml --only equiv,rtl,crossings,structure,size
+-D layout=...``, with the database in place of the final one). All passed:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  structure    7 of 7 items passed, 14 s
+   PASS  equiv        6 of 6 items passed, 22 s
+           note: compared only with scan_en = 0
+   PASS  crossings    12 of 12 items passed, 33 s
+   PASS  rtl          7 of 7 items passed, 151 s
+           note: not a full proof: 1 of 22834 compare points rest on 20000 random cycles (u_core.u_state_unit.q_sum_high[143])
+
+The equivalence check compares the patched layout's netlist with revision
+B's resynthesised netlist, and the rtl check with the patched RTL, so the
+copied logic, the substitutions and the removed gates are proved. The one
+compare point on random cycles is revision A's. The frozen check on the
+same database, with the generated exceptions of
+``signoff/hoolock_pse_path_read.frozen.toml``, passed with 286 removed
+cells and 217 new clock cells and registers allowed, and no cell moved.
+
+5. State at the end of the session
+==================================
+
+The trial did not reach a routed revision B block in this session. When it
+ended, the second attempt of the held-wire route was still running, with
+the residual violations above; a third attempt, which would release the
+held nets that the second names, was not run. There is therefore no
+extraction, timing, repair, clock-pin slew, sign-off, hand-off view,
+layout picture or exception count of revision B yet, and release 1.2 has
+not been run.
+
+6. Open points
+==============
+
+- The held-wire route converges slowly at this size: two attempts of about
+  40 and 70 minutes at eight threads, against about 48 minutes for
+  kit-route's whole block. A revision B stage of two or three route
+  attempts, then the repair's own route, would take most of the five
+  hours that ``make signoff`` may take. Routing only the region around the
+  new cells, or a placement that looks for free M2 tracks before
+  legalising, may shorten it; neither has been tried.
+- Released held nets are untouched nets whose wires move: 162 by the clear
+  step and 39 by the first attempt's report so far. The level's goal on
+  ``nets_rerouted`` counts only the nets whose pins the patch or its repair
+  changed (1,690 here), so the released nets will show against it. If they
+  cannot be avoided, that goal stays pending with the attempts of section 3
+  and this record as its cause.
+- The held nets' wires were compared only in the small trial of section 3
+  (54,002 nets, DEF text equal). check_drc there found 31 corner-spacing
+  and end-of-line markers next to rerouted nets that the router's own check
+  did not report; the sign-off deck has not judged a held-wire result.
+- New flops are moved up to 10 um off their legalised places by the clear
+  step, which their clock leaves and paths must accept; timing of the
+  result is not known.

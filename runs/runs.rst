@@ -18,7 +18,8 @@ on the extracted layout with propagated clocks, and TNS is the sum of its
 setup misses. For runs route-3, skew-1, skew-2 and route-5 they are the
 flow's own. The figures of run route-9 are the flow's own at the finish
 stage. The figures of runs route-6, route-7, route-8, route-10 and route-11
-are the sign-off command's.
+are the sign-off command's. Run path-read-1 reached no routed block, so it
+has none.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -300,6 +301,18 @@ are the sign-off command's.
      - 7,020.1
      - 8
      - route-11.rst, sections 4 and 5
+   * - path-read-1 (revision B, trial)
+     - 879e0f6, on a copy of run route-11's build
+     - revision B's patch (996 cells added, 286 removed, 0 moved) and held-wire route of 1,891 nets, second attempt at 11 violations when the session ended
+     - not run
+     - not run
+     - not run
+     - not read
+     - 11 (router, unfinished)
+     - 54,296 before repair
+     - not read
+     - 8
+     - path-read-1.rst
 
 2. Bench runs
 =============
@@ -324,4 +337,7 @@ route-10  dbd8578  10 of 10 runs pass,    route-10.rst, section 6
                    mutants 29/30, 18/20
 route-11  16cb6c8  10 of 10 runs pass,    route-11.rst, section 5
                    mutants 29/30, 18/20
+CI        df02bfb  revision B: 12 of 12   path-read-1.rst, section 1
+                   runs pass, mutants
+                   29/30, 19/20
 ========  =======  =====================  ================================

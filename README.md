@@ -150,11 +150,11 @@ that build. Release 1.0's figures are in `runs/route-8.rst`.
 | Static IR drop | <= 2% per rail | 1.30% VDD, 1.60% VSS | 1.30% VDD, 1.60% VSS | no layout yet (run path-read-1) |
 | Power with the workload | reported | 81.3 mW, estimate (macros 76.7 mW) | 81.3 mW, estimate | no layout yet (run path-read-1) |
 | Kit update | no banned cell; macros, pins and grid as frozen | | 65 of 606 kit cells a corner banned by query; 0 banned instances among 124,406; macros, pins, outline and M1 to M9 supply wires as frozen (sign-off frozen check and project check) | no layout yet (run path-read-1) |
-| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | 1,000 | 1,000 (bench run test=workload, no read in progress); test=path_read_load accepts 100% of 18,760 operations offered at 0.938 per cycle with reads back to back (signoff run, commit 46a7853) |
+| Throughput | >= 1,000 ops per 1,000 cycles | 1,000 (bench run test=workload) | 1,000 | 1,000 (bench run test=workload, no read in progress); test=path_read_load accepts 100% of 18,760 operations offered at 0.938 per cycle with reads back to back (CI on commit df02bfb) |
 | Latency | <= 11 cycles | 10 cycles, asserted on 88 isolated descriptors | 10 cycles | 10 cycles (same bench assertion) |
-| Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | 10 of 10 runs pass, and on the netlist (gatesim) | 12 of 12 runs pass on RTL, among them test=path_read and test=path_read_load (signoff run, commit 46a7853); netlist not yet run |
-| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | 99.7% of lines, 97.9% of branches | 99.7% of lines, 98.1% of branches (signoff run, commit 46a7853) |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in run record bench-4) | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 (signoff run, commit 46a7853; the two survivors are those traced in run record bench-4); two mutants of the read's capture and slot choice planted as faults are caught by the bench |
+| Bench | every run passes | 10 of 10 runs pass, and on the netlist (gatesim) | 10 of 10 runs pass, and on the netlist (gatesim) | 12 of 12 runs pass on RTL, among them test=path_read and test=path_read_load (CI on commit df02bfb); netlist not yet run |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.9% of branches | 99.7% of lines, 97.9% of branches | 99.7% of lines, 98.1% of branches (CI on commit df02bfb) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors traced in run record bench-4) | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 (CI on commit df02bfb; the two survivors are those traced in run record bench-4); two mutants of the read's capture and slot choice, planted as the level's faults, are caught by the bench (`signoff run --only lock,design,bench,faults`, working copy of commit 46a7853) |
 
 ## Use
 
