@@ -118,9 +118,10 @@ that its report named (201 released in all, against 52,889 held). The
 second attempt, routing 1,891 nets with the router's full 64 iterations,
 went 10,669, 2,772, 2,212, 870, 558, 394, 316, 234, 210, 182, 147, 127, 90,
 30, 22 and then stayed between 8 and 27 for the next forty iterations
-(11 at its 53rd), about 17 GB at eight threads. Iterations took about four
+(17 at its 55th), about 17 GB at eight threads. Iterations took about four
 minutes while violations were in the thousands and under one minute below
-a hundred. The policy of the make stage was then set to ten iterations for
+a hundred, but the 56th had run for more than ten minutes when the session
+ended, and the attempt was stopped there. The policy of the make stage was then set to ten iterations for
 the first attempt and thirty for the later ones.
 
 4. Logic checks on the patched database
@@ -152,10 +153,10 @@ cells and 217 new clock cells and registers allowed, and no cell moved.
 5. State at the end of the session
 ==================================
 
-The trial did not reach a routed revision B block in this session. When it
-ended, the second attempt of the held-wire route was still running, with
-the residual violations above; a third attempt, which would release the
-held nets that the second names, was not run. There is therefore no
+The trial did not reach a routed revision B block in this session. The
+second attempt of the held-wire route was stopped at its 56th iteration
+with 17 violations, before it wrote its report, so the held nets that a
+third attempt would release are not known, and no third attempt was run. There is therefore no
 extraction, timing, repair, clock-pin slew, sign-off, hand-off view,
 layout picture or exception count of revision B yet, and release 1.2 has
 not been run.

@@ -303,12 +303,12 @@ has none.
      - route-11.rst, sections 4 and 5
    * - path-read-1 (revision B, trial)
      - 879e0f6, on a copy of run route-11's build
-     - revision B's patch (996 cells added, 286 removed, 0 moved) and held-wire route of 1,891 nets, second attempt at 11 violations when the session ended
+     - revision B's patch (996 cells added, 286 removed, 0 moved) and held-wire route of 1,891 nets, second attempt stopped at 17 violations (56th iteration)
      - not run
      - not run
      - not run
      - not read
-     - 11 (router, unfinished)
+     - 17 (router, unfinished)
      - 54,296 before repair
      - not read
      - 8

@@ -112,7 +112,9 @@ branches and deals them over the scan chains, routes only the changed nets
 with every other net held as special wires, repairs only the new cells,
 and finishes the block (`make path-read-eco`; specification, section 11.4).
 `make signoff` now builds all three levels and runs the sign-off command
-and the project's checks on each.
+and the project's checks on each; in that form it has not yet been run to
+its end, and revision B's repair, final stage, hand-off and checks have not
+yet run on a routed block.
 
 Revision B is not signed off. Its function checks pass (`make
 path-read-function`, and in CI on every landing), and its models pass
