@@ -138,7 +138,7 @@ Field               Bits     Meaning
 ==================  =======  ==================================================
 weight              7:0      relative share of the pick, at least 1
 inflight            15:8     packets sent and not yet accounted for
-window              23:16    largest inflight at which the path is eligible
+window              23:16    in-flight limit
 srtt                39:24    smoothed RTT
 ecn_frac            47:40    smoothed fraction of ECN-marked packets
 catalog_index       55:48    catalog entry of the path's container
@@ -326,7 +326,8 @@ an idle slot, a path read in an idle slot, then the scanner (section 4.5). A cat
 core is out of reset, including during the table clear. A selection that
 reads the same entry sees the old or the new container, and which one is free,
 until the STATUS register shows the write complete. Every selection accepted
-after that sees the new container.
+after that sees the new container. Probe requests follow the same rule, and
+once an output has shown the new container, no later output shows the old one.
 
 3.8 Probe scanner
 -----------------
@@ -335,7 +336,8 @@ The scanner visits the 1,024 (row, path) pairs in order, path fastest,
 row = pair / 8, path = pair mod 8, starting from pair 0 after a core reset.
 A visit becomes due PROBE_GAP core cycles after the previous visit, or after
 the core starts running (section 4.3). A new PROBE_GAP acts from the cycle
-after the core's copy of the configuration loads. A due visit enters in the
+after the core's copy of the configuration loads, and is compared with the
+cycles already passed since the previous visit. A due visit enters in the
 first cycle in which no operation from the input queue, catalog write or (in
 revision B) path read enters and the output queue has a free credit.
 PROBE_GAP = 0 stops the scanner.
@@ -350,7 +352,9 @@ probed again on its next visit.
 ------------
 
 The core keeps nine 32-bit counters, which wrap and are cleared by a core reset.
-They are copied to the ring registers by a snapshot (section 4.4).
+They are copied to the ring registers by a snapshot (section 4.4). An operation
+is counted as it passes stage T (counters 2 to 5) or stage U (the others),
+before its output leaves.
 
 =======  =================  =====================================================
 Number   Name               Counts
@@ -369,16 +373,19 @@ Number   Name               Counts
 3.10 Latency and throughput
 ---------------------------
 
-With the output ready and both queues empty, a descriptor accepted in cycle 0
-is presented on the selected-path interface in cycle 10, hit or miss, and never
-later than cycle 11. The block accepts one
+With the output ready and both queues empty, a descriptor taken on a rising
+edge of core_clk is taken on the selected-path interface on the tenth rising
+edge after it, hit or miss, and never later than the eleventh. The block accepts one
 operation per cycle on average while both inputs are valid, the output is ready
-and the table hits. A fill costs one slot. The output queue holds 16 entries,
+and the table hits. A fill costs one slot. Nothing enters stage A while a fill
+is in stage T, so that cycle is no idle slot. The output queue holds 16 entries,
 and a descriptor or probe visit enters the pipeline only while an entry is free
 for it and for every operation ahead of it, so the pipeline never stalls.
-A credit is held from entry into stage A until the word leaves, about twelve
-cycles with the output ready, so sixteen entries sustain one operation per
-cycle (bench run test=workload, 1,000 operations in 1,000 cycles). In
+A credit is held from entry into stage A until the word leaves on an edge of
+core_clk. It is free again for the operation in stage A in the cycle that this
+edge starts. A probe visit that emits nothing holds its credit until it leaves
+stage U. A credit is held about twelve cycles with the output ready, so sixteen
+entries sustain one operation per cycle (bench run test=workload, 1,000 operations in 1,000 cycles). In
 revision B that figure holds while no path read is in progress, because a read
 takes a slot of its own (section 4.5).
 desc_ready and fb_ready are high in a cycle when the core is running and the
@@ -393,7 +400,8 @@ behind every fill in T.
 ----------
 
 The ring is a chain of nodes. Each node forwards every symbol (ring_in_valid
-and ring_in_data) to ring_out two ring_clk cycles after it arrives. A frame is
+and ring_in_data) to ring_out two ring_clk cycles after it arrives, so a symbol
+sampled on a ring_clk edge is sampled by the next node two edges later. A frame is
 nine bytes, sent with ring_in_valid high for exactly those nine cycles, and
 frames are separated by at least one cycle with ring_in_valid low.
 
@@ -580,8 +588,8 @@ and none that entered after it (section 3.3). Unlike a pick it sees all
 that the operations ahead of it wrote, weights included, so the
 exception of section 3.6 does not apply to it. A fill of its row ahead of it
 gives the filled tag and the word that the fill wrote (section 3.4). A read of
-a row whose tag word is not valid gives tag valid 0 and the word stored in the
-bank, which is the last word written to that path of the row, or undefined if
+a row whose tag word is not valid gives tag valid 0, undefined tag bits 23:0
+and the word stored in the bank, which is the last word written to that path of the row, or undefined if
 it has not been written since power-up. The read changes nothing: no tag, pLRU
 bit, path word, counter, LFSR value or output. It takes no output credit and
 does not read the catalog.
@@ -654,8 +662,9 @@ the 32 tag sets over 32 cycles and requests a configuration copy.
 A ring reset alone returns the ring registers to their defaults, forces
 ring_out_valid low and drops ring symbols until it ends. The node acts on the
 reset after its two synchroniser stages, so for two ring_clk edges after
-ring_rst_n falls it still forwards symbols and executes frames, and for two
-edges after ring_rst_n rises it still drops them. A frame that starts as the
+ring_rst_n falls it still forwards symbols and executes frames. The symbol
+sampled on the first of those edges is the last that leaves on ring_out. For two
+edges after ring_rst_n rises it still drops symbols. A frame that starts as the
 node leaves reset can pass through unexecuted (section 4.1). The core keeps its
 table and traffic, and takes the default configuration from the copy that
 follows the ring reset.
