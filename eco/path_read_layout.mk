@@ -87,17 +87,20 @@ PATH_READ_ORFS = $(ORFS) FLOW_VARIANT=$(PATH_READ_VARIANT) NUM_CORES=$(PATH_READ
 
 # New cells are moved, within the reach (um), off sites whose pins would lie
 # under held M1 or M2 wires; held nets that still meet one are released and
-# routed with the changed nets. The route runs again, up to the number of
-# attempts, when the router names more held nets in its violations. The
-# first attempt stops early, since a violation against a held wire does not
-# clear however long the router runs, and the later ones, with those nets
-# released, take more iterations. In run path-read-1 the first attempt still
-# fell by about 20% an iteration when it stopped at ten (457, 343, 283), and
-# the second reached 22 at its fifteenth and then stayed between 10 and 27.
+# routed with the changed nets. The first attempt routes them all and stops
+# early, since a violation against a held wire does not clear however long
+# the router runs. Each later attempt starts from the one before it and
+# routes again only the nets that its violations name or touch, with the
+# held nets among them released, and holds every other net's wires; the
+# splice takes each net from the last attempt that routed it. In run
+# path-read-1, where every attempt routed all the nets again, the first
+# attempt still fell by about 20% an iteration when it stopped at ten (457,
+# 343, 283), and the second reached 22 at its fifteenth and then stayed
+# between 8 and 27.
 export HOOLOCK_PATH_READ_REACH    = 10
-PATH_READ_ROUTE_ATTEMPTS          = 3
+PATH_READ_ROUTE_ATTEMPTS          = 6
 PATH_READ_ROUTE_ITERATIONS        = 10
-PATH_READ_ROUTE_LATER_ITERATIONS  = 30
+PATH_READ_ROUTE_LATER_ITERATIONS  = 20
 PATH_READ_ROUTE_WORK             := $(PATH_READ_WORK)/route
 
 # One route round: the database HOOLOCK_PATH_READ_ODB, its changed nets
@@ -105,15 +108,17 @@ PATH_READ_ROUTE_WORK             := $(PATH_READ_WORK)/route
 path_read_route_round = rm -rf $(PATH_READ_ROUTE_WORK) && mkdir -p $(PATH_READ_ROUTE_WORK) && \
   HOOLOCK_PATH_READ_START=$(PATH_READ_FROM)/6_final.odb HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) \
     $(PATH_READ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/path_read_clear.tcl RUN_LOG_NAME_STEM=$(1)_clear && \
+  HOOLOCK_PATH_READ_START=$(PATH_READ_FROM)/6_final.odb HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) \
+    $(PATH_READ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/path_read_start_check.tcl RUN_LOG_NAME_STEM=$(1)_start_check && \
   for attempt in $$(seq 1 $(PATH_READ_ROUTE_ATTEMPTS)); do \
     iterations=$(PATH_READ_ROUTE_LATER_ITERATIONS); [ $$attempt -gt 1 ] || iterations=$(PATH_READ_ROUTE_ITERATIONS); \
-    HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) DETAILED_ROUTE_END_ITERATION=$$iterations \
+    HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) HOOLOCK_PATH_READ_ATTEMPT=$$attempt DETAILED_ROUTE_END_ITERATION=$$iterations \
       $(PATH_READ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/path_read_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$attempt \
       && break; \
-    grep -q 'held nets released' $(PATH_READ_LOGS)/$(1)_route_$$attempt.log \
-      || { echo "$(1): the route failed without a held net to release"; exit 1; }; \
+    grep -q 'nets to route again' $(PATH_READ_LOGS)/$(1)_route_$$attempt.log && test -s $(PATH_READ_ROUTE_WORK)/path_read_retry.txt \
+      || { echo "$(1): route attempt $$attempt failed without a net to route again"; exit 1; }; \
   done && \
-  test -r $(PATH_READ_ROUTE_WORK)/path_read_routed.odb || { echo "$(1): no route in $(PATH_READ_ROUTE_ATTEMPTS) attempts"; exit 1; }; \
+  test -r $(PATH_READ_ROUTE_WORK)/path_read_route_done.txt || { echo "$(1): no route in $(PATH_READ_ROUTE_ATTEMPTS) attempts"; exit 1; }; \
   HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) \
     $(PATH_READ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/path_read_splice.tcl RUN_LOG_NAME_STEM=$(1)_splice && \
   cp $(PATH_READ_ROUTE_WORK)/path_read_nets.txt $(PATH_READ_RESULTS)/$(1)_nets.txt && \
@@ -130,10 +135,11 @@ path_read_route_round = rm -rf $(PATH_READ_ROUTE_WORK) && mkdir -p $(PATH_READ_R
 PATH_READ_STAGE_FILES_pr-patch  = eco/path_read_nets.tcl eco/path_read_cones.py eco/path_read_patch.tcl \
                                   eco/path_read_clock.tcl eco/path_read_scan.tcl $(PATH_READ_BASE)/1_2_yosys.v \
                                   $(PATH_READ_RESULTS)/1_2_yosys.v $(PATH_READ_SRC)/constraints/hoolock_pse_func.sdc
-PATH_READ_STAGE_FILES_pr-route  = eco/path_read_clear.tcl eco/path_read_route.tcl eco/path_read_splice.tcl \
-                                  flow/route_layers.tcl
+PATH_READ_STAGE_FILES_pr-route  = eco/path_read_clear.tcl eco/path_read_start_check.tcl eco/path_read_hold.py \
+                                  eco/path_read_route.tcl eco/path_read_splice.tcl flow/route_layers.tcl
 PATH_READ_STAGE_FILES_pr-repair = eco/kit_extract.tcl eco/path_read_repair.tcl flow/scan_enable.tcl \
-                                  eco/path_read_clear.tcl eco/path_read_route.tcl eco/path_read_splice.tcl
+                                  eco/path_read_clear.tcl eco/path_read_start_check.tcl eco/path_read_hold.py \
+                                  eco/path_read_route.tcl eco/path_read_splice.tcl
 PATH_READ_STAGE_FILES_pr-final  = eco/kit_extract.tcl flow/final_corners.tcl eco/path_read_frozen.py
 
 PATH_READ_STAGE_SECTIONS_pr-patch  = Design Clock_tree
