@@ -936,17 +936,19 @@ below. New and resized cells obey the kit update's bans (section 9.5).
    nearest point.
 6. Only the changed nets are routed: new nets, nets whose pins changed, the
    leaf clock nets that gain sinks, the scan links that new flops break and
-   the new branches of scan_en. The database is written as DEF and read into
-   a scratch session, in which all other nets become special nets with
-   their shapes as special wires, so the router can neither remove nor move
-   them. The changed nets are routed there and their wiring is spliced into
-   the patched database. Routing the whole block again, as kit-route does,
-   moves timing that the ECO did not touch (setup at SS went from +7.0 ps
-   after kit-repair to -20.4 ps in run route-11). Changed-net routing
-   inside the routed block stopped twice on pins without access points
-   (DRT-1231) and left 880 violations on run route-10's kit block, and the
-   router moves neighbours and clock trunks even when their wires are
-   marked as fixed.
+   the new branches of scan_en. The database is written as DEF, every other
+   net's wiring in a copy of it is marked FIXED, and the copy is read into a
+   scratch session. The router neither removes nor moves a FIXED wire and
+   checks every rule against it. The changed nets are routed there and
+   their wiring is spliced into the patched database. Routing the whole
+   block again, as kit-route does, moves timing that the ECO did not touch
+   (setup at SS went from +7.0 ps after kit-repair to -20.4 ps in run
+   route-11). Changed-net routing inside the routed block stopped twice on
+   pins without access points (DRT-1231) and left 880 violations on run
+   route-10's kit block, and the router moves neighbours and clock trunks
+   there even when their wires are marked as fixed. Held nets made special
+   nets, the method of run path-read-1, are not checked for LEF58 corner
+   spacing by the router.
 
    A new cell legalised into filler space lies under the held M1 and M2
    wires that the old route laid across that space, and SDFHx1 draws pins
@@ -955,11 +957,17 @@ below. New and resized cells obey the kit update's bans (section 9.5).
    therefore moved, within 10 um, to the free place that meets the fewest
    held wires over its pins and obstructions and leaves each M1 pin one M2
    landing, and a held net that still meets one is released and routed with
-   the changed nets. A held net that the router names in a violation that
-   it cannot mend is released too, and the route runs again, at most three
-   times; the first attempt stops after ten iterations and the later ones
-   take the router's full number. Every released net is listed with the
-   ECO's results (record of run path-read-1).
+   the changed nets. The first attempt routes every changed net and stops
+   after ten iterations. Each later attempt, up to six in all, starts from
+   the wiring of the one before and routes again only the nets that its
+   violations name or come within 0.5 um of; a held net that a violation
+   names is released and routed with them. A route that the router ends
+   clean is checked again over the whole block with the router's own rule
+   check, since the router counts no violation between two fixed objects,
+   such as a held wire and a new cell; a violation that the start block has
+   too is left out, and any other starts the next attempt. The splice takes
+   each net from the last attempt that routed it. Every released net is
+   listed with the ECO's results.
 7. The routed block is extracted with the updated rules and repaired with
    the settings of section 9.4, on that extraction, with placement
    estimates for the nets that the repair changes. Only cells that the

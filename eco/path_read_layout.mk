@@ -104,11 +104,15 @@ PATH_READ_ROUTE_LATER_ITERATIONS  = 20
 PATH_READ_ROUTE_WORK             := $(PATH_READ_WORK)/route
 
 # One route round: the database HOOLOCK_PATH_READ_ODB, its changed nets
-# HOOLOCK_PATH_READ_NETS, and the output HOOLOCK_PATH_READ_OUT.
+# HOOLOCK_PATH_READ_NETS, and the output HOOLOCK_PATH_READ_OUT; $(1) names
+# the logs, and $(2) is the round's start: the kit-update block for the
+# patch's round, the routed patch for the repair's round. The clear step
+# checks the cells that differ from the start, and the whole-block check
+# leaves out the start's own violations.
 path_read_route_round = rm -rf $(PATH_READ_ROUTE_WORK) && mkdir -p $(PATH_READ_ROUTE_WORK) && \
-  HOOLOCK_PATH_READ_START=$(PATH_READ_FROM)/6_final.odb HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) \
+  HOOLOCK_PATH_READ_START=$(2) HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) \
     $(PATH_READ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/path_read_clear.tcl RUN_LOG_NAME_STEM=$(1)_clear && \
-  HOOLOCK_PATH_READ_START=$(PATH_READ_FROM)/6_final.odb HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) \
+  HOOLOCK_PATH_READ_START=$(2) HOOLOCK_PATH_READ_WORK=$(PATH_READ_ROUTE_WORK) \
     $(PATH_READ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/path_read_start_check.tcl RUN_LOG_NAME_STEM=$(1)_start_check && \
   for attempt in $$(seq 1 $(PATH_READ_ROUTE_ATTEMPTS)); do \
     iterations=$(PATH_READ_ROUTE_LATER_ITERATIONS); [ $$attempt -gt 1 ] || iterations=$(PATH_READ_ROUTE_ITERATIONS); \
@@ -172,7 +176,7 @@ PATH_READ_STAGE_RUN_pr-patch  = $(path_read_cones) && \
 PATH_READ_STAGE_RUN_pr-route  = export HOOLOCK_PATH_READ_ODB=$(PATH_READ_RESULTS)/6_path_read_patch.odb \
                                        HOOLOCK_PATH_READ_NETS=$(PATH_READ_RESULTS)/6_path_read_nets.txt \
                                        HOOLOCK_PATH_READ_OUT=$(PATH_READ_RESULTS)/6_path_read_route.odb && \
-                                $(call path_read_route_round,6_path_read_route)
+                                $(call path_read_route_round,6_path_read_route,$(PATH_READ_FROM)/6_final.odb)
 PATH_READ_STAGE_RUN_pr-repair = HOOLOCK_EXTRACT_ODB=$(PATH_READ_RESULTS)/6_path_read_route.odb \
                                 HOOLOCK_EXTRACT_NAME=6_path_read_route \
                                 $(PATH_READ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/kit_extract.tcl \
@@ -184,7 +188,7 @@ PATH_READ_STAGE_RUN_pr-repair = HOOLOCK_EXTRACT_ODB=$(PATH_READ_RESULTS)/6_path_
                                   export HOOLOCK_PATH_READ_ODB=$(PATH_READ_RESULTS)/6_path_read_repair.odb \
                                          HOOLOCK_PATH_READ_NETS=$(PATH_READ_RESULTS)/6_path_read_repair_nets.txt \
                                          HOOLOCK_PATH_READ_OUT=$(PATH_READ_RESULTS)/6_1_fill.odb && \
-                                  $(call path_read_route_round,6_path_read_repair_route); \
+                                  $(call path_read_route_round,6_path_read_repair_route,$(PATH_READ_RESULTS)/6_path_read_route.odb); \
                                 else \
                                   cp $(PATH_READ_RESULTS)/6_path_read_repair.odb $(PATH_READ_RESULTS)/6_1_fill.odb; \
                                 fi
