@@ -313,6 +313,18 @@ has none.
      - not read
      - 8
      - path-read-1.rst
+   * - path-read-2 (three levels)
+     - e1f5474, revision B's stages at d7f9929
+     - make signoff from an empty build: both released levels rebuilt and SIGNOFF PASS with release 1.1's figures; revision B's patch repeated, its route round stopped when the whole-block rule check was killed for memory
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - not read
+     - 8
+     - path-read-2.rst
 
 2. Bench runs
 =============

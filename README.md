@@ -109,7 +109,7 @@ of every changed endpoint into the kit-update block's final database with
 proven substitutions, removes the gates left dead, places the new cells
 with every other cell locked, hangs the new registers on ungated clock
 branches and deals them over the scan chains, routes only the changed nets
-with every other net held as special wires, repairs only the new cells,
+with every other net's wires held as FIXED, repairs only the new cells,
 and finishes the block (`make path-read-eco`; specification, section 11.4).
 `make signoff` now builds all three levels and runs the sign-off command
 and the project's checks on each; in that form it has not yet been run to
@@ -118,12 +118,14 @@ yet run on a routed block.
 
 Revision B is not signed off. Its function checks pass (`make
 path-read-function`, and in CI on every landing), and its models pass
-(`make path-read-model`). The layout has so far been tried only on a copy
-of run route-11's build (run path-read-1, `runs/path-read-1.rst`): the
-patch adds 996 cells and removes 286, and the held-wire route of its 1,690
-changed nets had not converged when this was written, so no revision B
-layout, sign-off or release 1.2 exists yet. What stays open is listed in
-that record.
+(`make path-read-model`). Run path-read-2 (`runs/path-read-2.rst`, `make
+signoff THREADS=8` from an empty build) rebuilt both released levels with
+SIGNOFF PASS and release 1.1's figures and repeated revision B's patch
+(996 cells added, 286 removed, 1,690 changed nets), but its route round
+stopped when the router's whole-block rule check (46.5 GB) was killed for
+memory beside the kit-update level's sign-off. So no revision B layout,
+sign-off or release 1.2 exists yet; what stays open is listed in that
+record and in run path-read-1.
 
 ## Targets and results
 
